@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram7_256x256 macro for simulation, with plain writes.
+module fakeram7_256x256 (
+  input  wire [7:0]      addr_in,
+  input  wire            we_in,
+  input  wire [255:0] wd_in,
+  input  wire            clk,
+  input  wire            ce_in,
+  output reg  [255:0] rd_out
+);
+
+  reg [255:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule
