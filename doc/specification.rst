@@ -108,7 +108,7 @@ bit 9 bucket valid, the rest reserved. For a key K and the 32-bit seed S
    a1 = a0 xor (a0 >> 13)
    a2 = (a1 + (a1 << 9)) mod 2^39
    a3 = a2 xor (a2 >> 17)
-   a4 = (a3 + (a3 << 5)) mod 2^39
+   a4 = (a3 + (a3 << 21)) mod 2^39
    bucket  = a4[38:30]
    address = a4[29:21] xor d
 
@@ -454,3 +454,712 @@ response and changes nothing.
 
 A START while BUSY is 1 gets ERROR. A START with an empty scan or map runs
 no pairs and returns the header with the empty flag and 28 zero terms.
+
+Lane arithmetic details
+-----------------------
+
+Every lane product has two signed 18-bit operands and is exact in 36
+bits. A sum of products is formed exactly before its shift, and every
+shift to the right is ``asr``. Three block exponents carry the ranges that
+depend on the data: ``eA`` of the cofactors, ``L`` of the determinant and
+``eu`` of ``A x``. They meet again in one variable shift for y and one
+for S. Every other step is a fixed shift followed by ``sat18``. Two more
+operators are used:
+
+* ``nbits(v)`` is the smallest n >= 0 with -2\ :sup:`n` <= v < 2\ :sup:`n`,
+  found from a leading-zero count of v xor its sign.
+* ``shr(v, k)`` is ``asr(v, k)`` for k >= 0 and v x 2\ :sup:`-k` for
+  k < 0.
+
+The fraction bits below put the values of a typical pair (voxel
+2\ :sup:`10` u, standard deviation 2\ :sup:`8` u, offsets up to two voxels)
+near 2\ :sup:`8` to 2\ :sup:`13`, so they keep 8 to 13 significant bits and
+still leave room for thin, planar Gaussians (standard deviation 2\ :sup:`5`
+u across the surface) and for means 2\ :sup:`17` u from the sensor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - one LSB
+     - typical
+     - largest before saturation
+   * - x, offset of the means
+     - 1 u
+     - 2\ :sup:`10`
+     - 2\ :sup:`17` u
+   * - B, covariance sum
+     - 16 u\ :sup:`2`
+     - 2\ :sup:`13`
+     - 2\ :sup:`21` u\ :sup:`2`
+   * - y = B\ :sup:`-1` x
+     - 2\ :sup:`-18` u\ :sup:`-1`
+     - 2\ :sup:`11`
+     - 2\ :sup:`-1` u\ :sup:`-1`
+   * - q = x . y
+     - 2\ :sup:`-10`
+     - 2\ :sup:`13`
+     - 128
+   * - w, score weight
+     - 2\ :sup:`-17`
+     -
+     - 1
+   * - c = (p - C'y) x y
+     - 2\ :sup:`-4`
+     - 2\ :sup:`12`
+     - 2\ :sup:`13`
+   * - S = w B\ :sup:`-1`
+     - 2\ :sup:`-25` u\ :sup:`-2`
+     - 2\ :sup:`8` (2\ :sup:`14` planar)
+     - 2\ :sup:`-8` u\ :sup:`-2`
+   * - Nn = -S [p]x
+     - 2\ :sup:`-12` u\ :sup:`-1`
+     - 2\ :sup:`10` (2\ :sup:`16` planar)
+     - 32 u\ :sup:`-1`
+
+The steps, with xs, cs and p from the request and mm and cm from the map
+record, are:
+
+.. code-block:: text
+
+   x    = sat18(xs - mm)                          each axis
+   B    = sat18(cs + cm)                          xx xy xz yy yz zz
+
+   A00  = B11 B22 - B12 B12        A01 = B02 B12 - B01 B22
+   A02  = B01 B12 - B02 B11        A11 = B00 B22 - B02 B02
+   A12  = B01 B02 - B00 B12        A22 = B00 B11 - B01 B01
+   eA   = max(0, max of nbits(Aij) - 17)          over the six
+   An   = asr(A, eA)                              six values
+
+   det  = B00 An00 + B01 An01 + B02 An02
+   L    = position of the leading one of det      when det > 0
+   m    = shr(det, L - 16)                        2^16 <= m < 2^17
+   r0   = reciprocal_seed(m[15:10])
+   e    = asr(2^34 - m r0, 17)
+   r    = min(131071, asr(r0 e, 16))
+
+   u    = An x                                    An symmetric, 9 products
+   eu   = max(0, max of nbits(ui) - 17)
+   un   = asr(u, eu)
+   y    = sat18(shr(r un, L + 3 - eu))            each axis
+
+   q    = sat18(asr(x0 y0 + x1 y1 + x2 y2, 8))
+   k    = min(255, max(0, asr(q EXP_SCALE, 22)))
+   w    = exp_weight(k)
+
+   v    = C' y                                    C' = cs, 9 products
+   d    = sat18(p - asr(v, 14))                   each axis
+   c0   = sat18(asr(d1 y2 - d2 y1, 14))
+   c1   = sat18(asr(d2 y0 - d0 y2, 14))
+   c2   = sat18(asr(d0 y1 - d1 y0, 14))
+
+   wr   = asr(w r, 17)
+   S    = sat18(shr(wr An, L - 4))                six values, S symmetric
+
+   Ni0  = Si2 py - Si1 pz                         i = 0, 1, 2
+   Ni1  = Si0 pz - Si2 px
+   Ni2  = Si1 px - Si0 py
+   Nn   = sat18(asr(N, 13))                       nine values
+
+   G00  = py Nn20 - pz Nn10        G01 = py Nn21 - pz Nn11
+   G02  = py Nn22 - pz Nn12        G11 = pz Nn01 - px Nn21
+   G12  = pz Nn02 - px Nn22        G22 = px Nn12 - py Nn02
+
+The reciprocal works on the mantissa m of det, read as 1 <= m/2\ :sup:`16`
+< 2. ``reciprocal_seed`` has 64 entries, ``round(2^24 / (129 + 2i))``,
+which is 2\ :sup:`17` over the mantissa at the middle of interval i. After
+the Newton step r/2\ :sup:`17` is 2\ :sup:`16`/m within a relative error of
+9 x 10\ :sup:`-5` for every m, so 1/det = r x 2\ :sup:`-17-L`. The
+exponent eA cancels between ``An`` and ``det``, which is why y and S carry
+only L and eu. ``exp_weight`` has 256 entries,
+``min(131071, round(2^17 exp(-i/16)))``, and is zero from entry 200 on. Both
+tables are generated into the package ``ndt_lane_tables`` from the model.
+
+A pair whose ``det`` is not positive contributes nothing to any sum. It
+still counts as a hit.
+
+Each of the 28 terms is an exact integer of at most 35 bits, so the sums of
+a full iteration (7,168 pairs) never reach the 48-bit wrap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - terms
+     - contribution of one pair
+     - one LSB
+   * - 0 score
+     - w
+     - 2\ :sup:`-17`
+   * - 1 to 3, gradient tx, ty, tz
+     - w y\ :sub:`i`
+     - 2\ :sup:`-35` u\ :sup:`-1`
+   * - 4 to 6, gradient rx, ry, rz
+     - w c\ :sub:`i`
+     - 2\ :sup:`-21`
+   * - Hessian (t\ :sub:`i`, t\ :sub:`j`), j >= i
+     - S\ :sub:`ij`
+     - 2\ :sup:`-25` u\ :sup:`-2`
+   * - Hessian (t\ :sub:`i`, r\ :sub:`j`), all nine
+     - ``asr(Nij, 1)``
+     - 2\ :sup:`-24` u\ :sup:`-1`
+   * - Hessian (r\ :sub:`i`, r\ :sub:`j`), j >= i
+     - ``asr(Gij, 1)``
+     - 2\ :sup:`-11`
+
+The products are those of the list in `Lane arithmetic`_: 12 cofactors, 3
+for det, 2 for the Newton step, 9 for u, 3 for y, 3 for q, 1 for k, 9 for
+v, 6 for c, 3 and 3 for the gradient, 1 for wr, 6 for S, 18 for N and 12
+for G, 91 in all.
+
+Front-end arithmetic
+--------------------
+
+The front end rounds to nearest with ``rnd(v, k) = asr(v + 2^(k-1), k)``.
+Every operand is signed 18-bit, and every result that becomes an operand is
+passed through ``sat18``. With c and s for the cosine and sine registers of
+roll (r), pitch (p) and yaw (y), R is formed once an iteration from 14
+products:
+
+.. code-block:: text
+
+   a    = sat18(rnd(cy sp, 16))        b = sat18(rnd(sy sp, 16))
+   R00  = sat18(rnd(cy cp, 16))
+   R01  = sat18(rnd(a sr - sy cr, 16))
+   R02  = sat18(rnd(a cr + sy sr, 16))
+   R10  = sat18(rnd(sy cp, 16))
+   R11  = sat18(rnd(b sr + cy cr, 16))
+   R12  = sat18(rnd(b cr - cy sr, 16))
+   R20  = sat18(-sp)
+   R21  = sat18(rnd(cp sr, 16))
+   R22  = sat18(rnd(cp cr, 16))
+
+Each scan Gaussian then takes 54 products (9 for p, 27 for T, 18 for C').
+C is the full symmetric matrix of the record's upper triangle and t the
+translation registers.
+
+.. code-block:: text
+
+   pw_i  = rnd(Ri0 m0 + Ri1 m1 + Ri2 m2, 16)           20 bits
+   xw_i  = pw_i + t_i                                  20 bits
+   T_ik  = sat18(rnd(Ri0 C0k + Ri1 C1k + Ri2 C2k, 14))
+   C'_ij = sat18(rnd(Ti0 Rj0 + Ti1 Rj1 + Ti2 Rj2, 18)) ij = xx xy xz yy yz zz
+
+T keeps two fraction bits because C' is rounded a second time. The sums pw
+and xw keep two guard bits above the 18-bit frame. When xw lies outside
+-131,072 to 131,071 on any axis, the Gaussian issues no request. Otherwise
+the request carries x' = xw, p = sat18(pw) and C'. RADIUS is compared as an
+unsigned 18-bit number.
+
+Host use of the result
+----------------------
+
+The engine sums the factors of the score ``-d1 exp(-d2 q / 2)`` that do not
+depend on the host's constants d1 and d2. With T\ :sub:`n` the signed value
+of term n, the host forms its score, gradient and Gauss-Newton Hessian in
+the engine's parameters (translation in u, rotation in radians) as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - from the terms
+   * - score
+     - -d1 x 2\ :sup:`-17` x T\ :sub:`0`
+   * - gradient, translation
+     - d1 d2 x 2\ :sup:`-35` x T\ :sub:`1..3`
+   * - gradient, rotation
+     - d1 d2 x 2\ :sup:`-21` x T\ :sub:`4..6`
+   * - Hessian, translation block
+     - d1 d2 x 2\ :sup:`-25` x T
+   * - Hessian, translation-rotation block
+     - d1 d2 x 2\ :sup:`-24` x T
+   * - Hessian, rotation block
+     - d1 d2 x 2\ :sup:`-11` x T
+
+The lower triangle follows by symmetry. The host writes
+``EXP_SCALE = round(2^15 d2)`` (d2 below 4), so that the table index is
+about 8 d2 q and w is ``exp(-d2 q / 2)`` in steps of 1/16 of the exponent.
+
+The rotation terms are taken about the fixed map axes. For
+R = Rz(yaw) Ry(pitch) Rx(roll) the derivative by each angle is a rotation
+about one of these axes:
+
+* roll about w\ :sub:`roll` = Rz Ry e\ :sub:`x` = (cy cp, sy cp, -sp), the
+  first column of R,
+* pitch about w\ :sub:`pitch` = Rz e\ :sub:`y` = (-sy, cy, 0),
+* yaw about w\ :sub:`yaw` = e\ :sub:`z`.
+
+With W the 3x3 matrix whose columns are w\ :sub:`roll`, w\ :sub:`pitch` and
+w\ :sub:`yaw`, the host maps the gradient g\ :sub:`r`, the
+translation-rotation block H\ :sub:`tr` and the rotation block
+H\ :sub:`rr` to its angles as W\ :sup:`T` g\ :sub:`r`, H\ :sub:`tr` W and
+W\ :sup:`T` H\ :sub:`rr` W. The translation terms need no change. This map
+is exact for the gradient and for the Gauss-Newton Hessian.
+
+Front-end schedule
+------------------
+
+The front end has nine multipliers, grouped as three dot-product units of
+three 18x18 multipliers. A unit registers its selected operands, forms the
+products in two stages and is rounded and written in a fourth cycle, so a
+result can be selected as an operand four cycles after its own operands.
+Units 0 and 1 form T and p from the record, and unit 2 forms C' from T. The
+54 products of a Gaussian fill the 54 multiplier slots of six cycles, so a
+new Gaussian can start every six cycles.
+
+At fe_start the front end copies the pose and forms R on units 0 and 1 in
+ten dot products (the 14 products of `Front-end arithmetic`_). Scan buffer
+reads follow in address order, 0 to scan_count - 1, at most one every six
+cycles. The cycles of one Gaussian are counted from cycle 0, in which
+``sbuf_rd_en`` is 1 at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit 0
+     - unit 1
+     - unit 2
+     - other
+   * - 0
+     -
+     -
+     -
+     - ``sbuf_rd_en`` and ``sbuf_rd_addr`` at the port
+   * - 2
+     -
+     -
+     -
+     - record at ``sbuf_rd_data``, registered
+   * - 3
+     - T00
+     - T01
+     -
+     -
+   * - 4
+     - T02
+     - T10
+     -
+     -
+   * - 5
+     - T11
+     - T12
+     -
+     -
+   * - 6
+     - T20
+     - T21
+     -
+     -
+   * - 7
+     - T22
+     - p0
+     -
+     -
+   * - 8
+     - p1
+     - p2
+     - C'xx
+     -
+   * - 9 to 13
+     -
+     -
+     - C'xy, xz, yy, yz, zz
+     - xw in 12, x' and the neighbour codes queued in 13
+   * - 16
+     -
+     -
+     -
+     - last C' queued, Gaussian complete
+   * - 18
+     -
+     -
+     -
+     - first request at ``req_valid``, if a lane holds a credit
+
+The table gives the cycle in which each dot product selects its operands.
+Units 0 and 1 are free from cycle 9, when the next Gaussian can use them,
+and unit 2 is free from cycle 14. Without contention a request therefore
+leaves 18 cycles after its read.
+
+The front end keeps pw to 21 bits and xw to 22 bits. These widths are exact
+for any register contents, including sines and cosines that do not form a
+rotation, so the frame test agrees with the model in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - multipliers
+     - 9
+   * - fe_start at the port to the first ``sbuf_rd_en``
+     - 8 cycles
+   * - interval between reads
+     - at least 6 cycles
+   * - ``sbuf_rd_en`` to ``req_valid`` at the ports, no contention
+     - 18 cycles
+   * - Gaussians queued or in flight
+     - at most 4
+   * - credits after reset
+     - 2 a lane
+
+Request issue
+~~~~~~~~~~~~~
+
+Finished Gaussians wait in a queue of four entries. A read reserves its
+entry, so reads stop while four Gaussians are in flight or queued, and the
+queue cannot overflow. Each cycle the oldest Gaussian sends its lowest
+pending neighbour code, with the same x', C' and p, to the first lane after
+the lane last chosen that holds a credit (lane 0 first after reset). A
+Gaussian outside the map frame leaves the queue in one cycle without a
+request. At most one request leaves in a cycle.
+
+Issue takes one credit of the chosen lane. A credit pulse on
+``req_credit[i]`` in cycle c can be used by a request that is at the port in
+cycle c + 3 or later.
+
+Start, done and reset
+~~~~~~~~~~~~~~~~~~~~~
+
+An fe_start is taken only in a cycle in which fe_done is 1. One that comes
+while fe_done is 0 is ignored. The pose and constants are copied in the cycle
+after fe_start. A Gaussian leaves the queue in the cycle in which its last
+request is chosen, or, without a request, in the cycle after it is complete.
+fe_done returns to 1 in the second cycle after the last Gaussian of the
+iteration leaves the queue, which is the cycle after its last request was at
+the port. With scan_count 0, fe_done is 0 for one cycle.
+
+``rst_n`` is registered once. A low level for one cycle resets the control,
+and the outputs take their reset values (``fe_done`` 1, ``req_valid`` and
+``sbuf_rd_en`` 0) from the second cycle after ``rst_n`` first is 0. An
+``fe_start`` or a credit pulse is taken from the second cycle in which
+``rst_n`` is 1 again, and earlier ones are dropped. The lanes must be reset
+with the front end, because the credit counts return to two a lane.
+Datapath registers have no reset. The datapath clock gate is open while an
+iteration runs, in the cycle after an accepted fe_start and while the reset
+is active, and ``test_mode`` opens it.
+
+Test cases
+----------
+
+The cases in ``tests/cases`` are generated from the model by
+``scripts/gen_cases.py`` with a fixed seed. Each is a directory of hex text
+files, one value a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``scan.hex``
+     - the scan packet, one 256-bit record a line (64 digits)
+   * - ``map.hex``
+     - the 1,024-beat refill packet (64 digits a line)
+   * - ``regs.hex``
+     - 16 words of 8 digits: T_X, T_Y, T_Z, COS_ROLL, SIN_ROLL, COS_PITCH,
+       SIN_PITCH, COS_YAW, SIN_YAW, RADIUS, VOXEL_SHIFT, HASH_SEED and
+       EXP_SCALE as written to the registers, then the number of scan
+       records, of pairs that hit and of requests issued
+   * - ``expected.hex``
+     - the 28 terms, each sign-extended to 64 bits (16 digits)
+
+The header beat is not in the files, because it carries the sequence number
+of the START that the testbench chose. Every case other than
+``empty_map_expected`` has a non-empty scan and map, so its header has the
+empty flag clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - records
+     - requests
+     - hits
+     - what it covers
+   * - ``workload``
+     - 1,024
+     - 7,168
+     - 7,168
+     - sustained rate: means near the centres of the inner 6x6x6 voxels of
+       an 8x8x8 map, RADIUS 640 with 1,024 u voxels, so every Gaussian
+       requests all seven voxels and every request hits
+   * - ``single_pair``
+     - 1
+     - 1
+     - 1
+     - latency and the end of an iteration, RADIUS 0
+   * - ``three_hits``
+     - 256
+     - 768
+     - 768
+     - front-end rate, with means near the low x and y faces and RADIUS 256
+   * - ``index_stress``
+     - 512
+     - 512
+     - 512
+     - a full 512-voxel index with 32 u voxels: a ground plane, two walls, and
+       32 keys that differ from ground keys only in bit 12 of kx or kz, with
+       buckets of three or more keys and random reserved bits in every
+       record and bucket beat; every map record is found once
+   * - ``tail_misses``
+     - 8
+     - 56
+     - 29
+     - four Gaussians with seven hits, three whose seven requests all miss,
+       and one last Gaussian with a single hit
+   * - ``out_of_range``
+     - 7
+     - 24
+     - 7
+     - means near the frame edge: three whose x' leaves the frame issue
+       nothing, and four whose neighbour keys leave the frame do not request
+       them. The map holds records with keys beyond the frame, and the key
+       that a wrapped x' would give, which must never be hit
+   * - ``singular_pair``
+     - 3
+     - 3
+     - 3
+     - two pairs whose determinant is zero or negative and contribute
+       nothing, and one ordinary pair
+   * - ``empty_map_expected``
+     - 16
+     - 112
+     - 0
+     - a refill whose 1,024 beats are all zero, so every bucket is invalid.
+       The 28 terms are zero, as for a START with an empty scan or map
+
+The lane of a pair does not change the sums, so the testbench can aim
+``single_pair`` at each lane in turn by the order of its iterations.
+``python3 -m model.case_files DIRECTORY`` checks a case against the model,
+and ``python3 -m model.selftest`` regenerates every case, compares it with
+the committed files and checks the model's arithmetic against a
+floating-point reference.
+
+Clocks and resets
+-----------------
+
+The core domain (``core_clk``, 0.941 ns) holds the scan buffer, the map
+refill, the pair bus corridor, the iteration control, the result path and
+both partitions. The fabric domain (``fabric_clk``, 2.5 ns, asynchronous to
+``core_clk``) holds only the AHB-Lite slave, the registers and the fabric
+side of the crossings.
+
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer of its own domain, so the internal reset ends at the second
+clock edge after the pin rises, or the third when the first edge falls
+within the synchronizer's setup window. Registers are reset synchronously at
+every edge while the internal reset is active. Both clock gates of the top
+(scan-buffer write path and map write path) are forced open while the core
+reset is active. Their latch is transparent while the clock is low, so every
+rising edge after the first falling edge of the reset reaches the gated
+registers. In ``test_mode`` the synchronizers are bypassed and the pins act
+directly.
+
+A core reset alone has these effects:
+
+* The iteration stops. The front end, the lanes, the corridor register, the
+  credit counts and the result path are cleared.
+* SCAN_VALID, MAP_VALID, SCAN_COUNT, DROP_COUNT and LATENCY become 0 and
+  SCAN_LOAD is disarmed. The scan buffer and the lane memories keep their
+  contents, but they are not used until a new complete packet arrives.
+* ``vox_ready`` and ``map_ready`` are 0 from the first ``core_clk`` edge
+  after the assertion. A packet cut by the reset is not resumed. Each
+  stream drops beats until one with ``first`` and counts them in
+  DROP_COUNT.
+* ``res_valid`` is 0 from the first ``core_clk`` edge after the assertion,
+  so the result packet is cut. The next packet starts with ``res_first``.
+* The fabric side sees CORE_RESET. It sets ABORTED if a START was open or an
+  iteration was running, drops a START or SCAN_LOAD request that the core
+  has not taken, and answers START and SCAN_LOAD writes with ERROR while
+  CORE_RESET is 1.
+
+A fabric reset alone has these effects:
+
+* DONE, ABORTED, DONE_SEQ, IRQ_ENABLE and ``ahb_irq`` are cleared, and the
+  copies of the core's status read 0 until the next status message.
+* START and SCAN_LOAD requests that have not been raised toward the core are
+  dropped. A START request that was raised is taken by the core whenever
+  the core is idle, because the request stays high for at least one fabric
+  cycle (two core cycles).
+* The pose and constant registers keep their values.
+* A running iteration finishes and its result leaves on ``res_``. After the
+  reset BUSY follows the core's busy level, and DONE is set when the
+  iteration's report arrives after the reset has ended.
+* A SCAN_LOAD arm that no packet has used is withdrawn. A scan packet that
+  is already open goes on to its last beat.
+* ``ahb_hreadyout`` is 0 from the first ``fabric_clk`` edge after the
+  assertion until the internal reset ends. A transfer whose address phase
+  is accepted while the internal reset is active, or whose data phase is
+  in progress when the reset comes, has no effect and is answered with the
+  two-cycle ERROR response once the reset ends. The two registers that
+  track the transfer follow the bus through the reset and are not cleared
+  by it.
+
+When both resets are active together each domain behaves as above. Since
+the fabric is in reset, ABORTED is not set, and after both resets STATUS
+reads 0 apart from CORE_RESET while the core is still in reset. A request
+still open when its receiving side leaves reset is acknowledged without
+effect (see `Crossings`_), so no handshake is left waiting whatever the
+order of release.
+
+The minimum low times of the reset pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum
+     - set by
+   * - ``core_rst_n``
+     - 5 ns
+     - The core's reset level register is 1 for at least L + 0.941 ns for a
+       pin low time L, and the fabric synchronizer must see it at two
+       ``fabric_clk`` edges, so L + 0.941 ns >= 5 ns and L >= 4.06 ns. The
+       same pulse gives the core registers, the gated registers and the
+       partitions (which register ``rst_n`` once) at least two reset edges.
+   * - ``fabric_rst_n``
+     - 2.5 ns
+     - One fabric period. The internal reset is then active for at least two
+       ``fabric_clk`` edges, which clears every fabric register and records
+       an open transfer. The fabric's reset level reaches the core for at
+       least 5 ns, five ``core_clk`` periods.
+   * - either, in ``test_mode``
+     - 10 ns
+     - One edge of the 10 ns shift clock, with the synchronizers bypassed.
+
+After the pin rises, the AHB-Lite slave leaves reset at the second
+``fabric_clk`` edge (third at worst) and ``ahb_hreadyout`` rises at the next
+edge. ``vox_ready`` and ``map_ready`` can be 1 from the third ``core_clk``
+edge after ``core_rst_n`` rises (fourth at worst).
+
+Iteration control
+-----------------
+
+The core takes a START request only while it is idle and copies SEQ, the
+pose and the constants in the same cycle. It then runs these steps:
+
+#. It waits until no scan or refill packet is open, both stream input
+   buffers are empty and every map write of the top has its credit back. A
+   packet is open from its accepted ``first`` beat to its accepted ``last``
+   beat, and one whose first beat is accepted at the same edge as the START
+   counts. While the core waits, only an open packet may go on.
+#. If SCAN_VALID or MAP_VALID is 0 it sends the empty result at once,
+   without starting the front end or the lanes.
+#. Otherwise it sends one configuration request (kind 3) to all four lanes,
+   and waits for the four credits and for every registered ``lane_idle``.
+   It then pulses ``lane_start`` on all four lanes and ``fe_start`` in the
+   same cycle.
+#. The iteration ends when the registered ``fe_done`` has been 0 since
+   ``fe_start`` and is 1 again, the corridor register holds no request of
+   the front end, all eight credits of the front end are back, and all four
+   registered ``lane_idle`` are 1. The top counts the front end's requests
+   for each lane as they leave the corridor register and the credits that
+   it passes back, and registers the end condition once more before acting
+   on it.
+#. The top reads the sums and sends the result (below).
+#. When the last result beat has been taken, the core reports DONE to the
+   fabric in its next status message and is idle again once that message is
+   acknowledged.
+
+Requests of the top (map writes and the configuration request) go to all
+four lanes at once, with at most two outstanding in any lane. The top counts
+them and keeps the credits that answer them, and passes every other credit
+to the front end through a register. The front end and the top never have
+requests in a lane at the same time, because the top sends only while no
+iteration is running.
+
+The sums are read term by term. A ``sum_read`` pulse goes to all four lanes
+in the same cycle, three pulses a term, and a new term is started only while
+the four-entry term FIFO has room for it and for every term already on its
+way. The four beats are registered in the corridor, added in pairs in the
+next stage, and then added together with the carry out of the term's
+previous beat. The carry of a term's top beat is dropped, so the term is the
+48-bit sum of the four lanes' terms modulo 2\ :sup:`48`. The header leaves
+first, then terms 0 to 27, each sign-extended to 64 bits.
+
+LATENCY is defined from two core cycles. S is the cycle in which the
+iteration's first scan buffer read is presented to the macros, one cycle
+after ``sbuf_rd_en`` is 1 at the front end's port. R is the first cycle after
+S in which the top's registered copy of some ``lane_idle`` is 1 after being
+0 in the cycle before. LATENCY is R - S - 1, saturating at 65,535, and is
+written when R is seen. It is 0 after an iteration that sent no pair request
+and after an empty result. A lane whose ``lane_idle`` rises in the cycle
+after the cycle A in which it adds the last term of a pair gives R = A + 2,
+so LATENCY = A - S + 1, the number of cycles from S to A counted as in the
+latency budget. Only an iteration whose first request meets no other request
+measures the first pair alone, since with contention R marks the first lane
+to go idle.
+
+Crossings
+---------
+
+Every signal that crosses between the domains is a register in its own
+domain and passes through a two-stage synchronizer (``ndt_sync``). Wider
+values cross only as qualified data, held stable while the request that
+carries them is open and copied when the request arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - ``start_request``, with SEQ, the pose and the constants
+     - fabric to core
+     - request, data qualified by the core's acceptance
+   * - ``arm_request`` (SCAN_LOAD)
+     - fabric to core
+     - request
+   * - ``message_request``, with the status message
+     - core to fabric
+     - request, data qualified by the fabric's acceptance
+   * - ``start_acknowledge``, ``arm_acknowledge``, ``message_acknowledge``
+     - back to the sender
+     - acknowledge
+   * - ``core_resetting``, ``core_busy``, ``core_armed``
+     - core to fabric
+     - level
+   * - ``fabric_resetting``
+     - fabric to core
+     - level
+
+Each request uses a four-phase handshake. The sender raises the request
+only while its synchronized acknowledge is 0 and drops it when the
+acknowledge is 1. The receiver raises the acknowledge when it takes the
+request and drops it when the request has fallen. A sender keeps one more
+request pending behind an open one. A receiver leaving reset marks any
+request that is still 1 as stale, acknowledges it without effect, and takes
+requests again once it has seen the request at 0. The fabric withdraws its
+START and SCAN_LOAD requests while it sees CORE_RESET.
+
+The core sends a status snapshot whenever its handshake is idle. The
+message holds SCAN_VALID, MAP_VALID, SCAN_COUNT, both drop counts, LATENCY,
+DONE and DONE_SEQ. DONE is 1 in the first snapshot taken after the last
+result beat. The fabric copies every message while CORE_RESET is 0, and
+sets DONE only from a message that is not stale. A full handshake takes at
+most three edges of each receiving clock for each of its four phases, about
+21 ns, so a change in the core reaches STATUS and the count registers within
+12 ``fabric_clk`` cycles.
+
+The levels have these meanings:
+
+* ``core_resetting`` is the core's internal reset, registered. The fabric
+  reads it as CORE_RESET.
+* ``core_busy`` is 1 from the acceptance of START until the message that
+  carries DONE is acknowledged. BUSY is 1 while a START written by the host
+  has not ended in DONE or ABORTED, or while ``core_busy`` is 1 and no DONE
+  for it has arrived. BUSY therefore falls in the cycle in which DONE is set,
+  and after a fabric reset it follows the core.
+* ``core_armed`` is 1 while SCAN_LOAD is armed in the core, while a scan
+  beat is still in the input buffer, and until a snapshot taken after the
+  end of the last packet has been acknowledged. SCAN_LOAD reads 1 while a
+  SCAN_LOAD request is pending or open or ``core_armed`` is 1, so it falls
+  only once SCAN_VALID, SCAN_COUNT and DROP_COUNT show that packet.
+* ``fabric_resetting`` is the fabric's internal reset, registered. The core
+  uses it to withdraw an unused SCAN_LOAD arm.
+
+ABORTED is set when CORE_RESET is seen while a START of the host is open or
+running, or while ``core_busy`` was 1 in this or the previous fabric cycle
+without a DONE for it, because the busy level can fall one cycle before the
+reset level arrives.
