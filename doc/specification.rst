@@ -978,10 +978,11 @@ A fabric reset alone has these effects:
 
 * DONE, ABORTED, DONE_SEQ, IRQ_ENABLE and ``ahb_irq`` are cleared, and the
   copies of the core's status read 0 until the next status message.
-* START and SCAN_LOAD requests that have not been raised toward the core are
-  dropped. A START request that was raised is taken by the core whenever
-  the core is idle, because the request stays high for at least one fabric
-  cycle (two core cycles).
+* A START or SCAN_LOAD request is raised at the edge at which its write
+  takes effect, so a write answered OKAY has always raised it. The reset
+  clears the request, and any request still pending, at its first edge. A
+  raised request has then been 1 for at least one fabric cycle (two
+  core cycles), so an idle core out of reset always takes it.
 * The pose and constant registers keep their values.
 * A running iteration finishes and its result leaves on ``res_``. After the
   reset BUSY follows the core's busy level, and DONE is set when the
@@ -1124,14 +1125,15 @@ carries them is open and copied when the request arrives.
      - fabric to core
      - level
 
-Each request uses a four-phase handshake. The sender raises the request
-only while its synchronized acknowledge is 0 and drops it when the
-acknowledge is 1. The receiver raises the acknowledge when it takes the
-request and drops it when the request has fallen. A sender keeps one more
-request pending behind an open one. A receiver leaving reset marks any
-request that is still 1 as stale, acknowledges it without effect, and takes
-requests again once it has seen the request at 0. The fabric withdraws its
-START and SCAN_LOAD requests while it sees CORE_RESET.
+Each request uses a four-phase handshake. The sender raises the request at
+the edge at which it is posted, if its synchronized acknowledge is 0, and
+drops it when the acknowledge is 1. The receiver raises the acknowledge when
+it takes the request and drops it when the request has fallen. A request
+posted while the handshake is still closing is kept pending and raised
+when it closes. A receiver leaving reset marks any request that is still 1
+as stale, acknowledges it without effect, and takes requests again once it
+has seen the request at 0. The fabric withdraws its START and SCAN_LOAD
+requests while it sees CORE_RESET.
 
 The core sends a status snapshot whenever its handshake is idle. The
 message holds SCAN_VALID, MAP_VALID, SCAN_COUNT, both drop counts, LATENCY,
