@@ -700,8 +700,9 @@ Front-end schedule
 ------------------
 
 The front end has nine multipliers, grouped as three dot-product units of
-three 18x18 multipliers. A unit registers its selected operands, forms the
-products in two stages and is rounded and written in a fourth cycle, so a
+three 18x18 multipliers. A unit registers its selected operands with the
+Booth digits of one of them, reduces the three products to a carry-save pair
+in two stages, and adds, rounds and writes the result in a fourth cycle, so a
 result can be selected as an operand four cycles after its own operands.
 Units 0 and 1 form T and p from the record, and unit 2 forms C' from T. The
 54 products of a Gaussian fill the 54 multiplier slots of six cycles, so a
@@ -766,12 +767,12 @@ cycles. The cycles of one Gaussian are counted from cycle 0, in which
      -
      - C'xy, xz, yy, yz, zz
      - xw in 12, x' and the neighbour codes queued in 13
-   * - 16
+   * - 17
      -
      -
      -
      - last C' queued, Gaussian complete
-   * - 18
+   * - 19
      -
      -
      -
@@ -779,8 +780,9 @@ cycles. The cycles of one Gaussian are counted from cycle 0, in which
 
 The table gives the cycle in which each dot product selects its operands.
 Units 0 and 1 are free from cycle 9, when the next Gaussian can use them,
-and unit 2 is free from cycle 14. Without contention a request therefore
-leaves 18 cycles after its read.
+and unit 2 is free from cycle 14. Each C' entry passes one more register
+after rounding and is queued in cycles 12 to 17. Without contention a
+request therefore leaves 19 cycles after its read.
 
 The front end keeps pw to 21 bits and xw to 22 bits. These widths are exact
 for any register contents, including sines and cosines that do not form a
@@ -798,7 +800,7 @@ rotation, so the frame test agrees with the model in every case.
    * - interval between reads
      - at least 6 cycles
    * - ``sbuf_rd_en`` to ``req_valid`` at the ports, no contention
-     - 18 cycles
+     - 19 cycles
    * - Gaussians queued or in flight
      - at most 4
    * - credits after reset
@@ -1165,3 +1167,167 @@ ABORTED is set when CORE_RESET is seen while a START of the host is open or
 running, or while ``core_busy`` was 1 in this or the previous fabric cycle
 without a DONE for it, because the busy level can fall one cycle before the
 reset level arrives.
+
+Floorplan
+---------
+
+The die is 433.026 x 349.920 um (8,019 sites by 1,296 rows), with the core
+1.08 um inside it. The height is the nearest multiple of eight rows to
+350 um, so that the keep-out, one eighth of the height, is a whole number
+of rows (43.74 um). The width gives 1.238:1 in the base layout. Revision B
+removes a strip of 26.028 um (482 sites, the first site count that reaches
+6% of the width) from the east edge, which leaves 406.998 um and 1.163:1.
+Both ratios lie within 3.5% of 1.2.
+
+The four lanes stand in two rows of two at the west, and every partition is
+placed on the grid below by the floorplan generator
+(``flow/ndt_engine/floorplan.py``), which reads the partitions' abstracts.
+The lane outline is still the planned one, and the front-end outline comes
+from its own floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - outline (um)
+     - lower left (um)
+     - orientation
+   * - ``u_lane2``, ``u_lane3``
+     - 148 x 128
+     - (1.080, 10.800), (160.974, 10.800)
+     - R0
+   * - ``u_lane0``, ``u_lane1``
+     - 148 x 128
+     - (1.080, 177.930), (160.974, 177.930)
+     - MX
+   * - ``u_frontend``
+     - 76.572 x 101.520
+     - (320.868, 107.460)
+     - R0
+   * - scan buffer, south pair
+     - 33.25 x 84
+     - (320.868, 10.800), (373.720, 10.800)
+     - MY, R0
+   * - scan buffer, north pair
+     - 33.25 x 84
+     - (320.868, 221.940), (373.720, 221.940)
+     - MY, R0
+
+Both lane rows face the corridor with their pin edge, so the north row is
+mirrored. The regions of the top are:
+
+* The keep-out, 43.74 um square at the northwest corner. It holds a
+  placement blockage and routing obstructions on M1 to M7, and rows start
+  east of it, so only the M8 and M9 supply straps cross it.
+* The corridor, from y = 138.80 to 177.93 um (39.13 um) and from the west
+  core edge to the east column. It is a placement region that holds the
+  corridor register with the refill mux (``u_pair_corridor``) and the first
+  stage of the reduction (the registered lane sums of ``u_result_path``).
+  The region leaves 8.1 um of free rows along each lane edge, because the
+  legalizer keeps every other cell out of a region and the clock and repair
+  buffers of these units join no group.
+* The north strip, as tall as the keep-out, east of it. It holds the rest
+  of the result path and the ``res_`` registers.
+* The east column, from x = 320.868 um to the east edge (112.16 um, 86.13 um
+  in revision B). It holds the front end at the corridor mouth, centred on
+  the corridor, and the two scan-buffer pairs above and below it. Each pair
+  is a mirrored macro and a plain one whose pins face a shared channel of
+  19.602 um, where the write data and the read mux of that pair sit.
+* The strip that revision B gives up, east of x = 406.998 um. It holds no
+  partition and no macro, only the ``vox_`` input registers and top logic.
+* The south strip, from the core edge to y = 10.80 um (9.72 um of rows). It
+  holds the AHB-Lite slave, the fabric registers, the synchronizers and the
+  ``map_`` input registers.
+
+The plain channels, between the lane columns and between the lanes and the
+east column, are planned at 11.88 um. The macro placer moves each partition
+onto the routing tracks by up to 0.036 um, and the channels stay at most
+12 um.
+
+Corridor height
+~~~~~~~~~~~~~~~
+
+The trunk counts every lane pin that runs along the corridor: the pins that
+all four lanes share once (``req_data``, ``rst_n``, ``scan_en``,
+``test_mode``: 643) and the pins of each lane four times (``req_valid``,
+``req_credit``, ``lane_start``, ``lane_idle``, ``sum_read``, ``sum_valid``,
+``sum_data``, ``scan_in``, ``scan_out``: 30). That is 763 wires, taken from
+the lane abstract by the generator. They run on the horizontal layers M4
+(0.048 um pitch) and M6 (0.064 um), which give 36.46 tracks a micron. The
+top's M6 supply straps (0.288 um, a VDD and a VSS strap every 5.4 um, each
+taking 6 tracks) remove 2.22 tracks a micron, and the global router derates
+the rest by 25%, which leaves 25.68 usable tracks a micron. The trunk
+therefore needs 29.72 um. The corridor gets the 39.13 um that the lanes,
+the north strip and the south strip leave, and the remaining 9.41 um hold
+the register stage and the escapes to the lane pins on both edges. The
+generator stops when the corridor is lower than the trunk.
+
+Pins
+~~~~
+
+Pins lie on M4 on the east and west edges and on M5 on the north and south
+edges, spread evenly over these ranges in name order (buses by bit).
+None of the north, south or west pins lies in the strip of revision B, so
+they keep their places there. The east pins keep their order and heights
+on the new east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - range (um)
+   * - east
+     - ``vox_*``
+     - y = 10.80 to 306.18
+   * - west
+     - ``scan_*``
+     - y = 139.80 to 176.93 (the corridor)
+   * - north
+     - ``res_*``
+     - x = 115.03 to 195.03 (above the channel between the lane columns)
+   * - south
+     - ``map_*``
+     - x = 5.08 to 304.97
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``fabric_clk``,
+       ``fabric_rst_n``
+     - x = 310.97 to 318.87
+   * - south
+     - ``ahb_*``
+     - x = 322.87 to 405.00
+
+Power
+~~~~~
+
+The 2.5% static drop is shared out as 1.0% (7.0 mV at the typical 0.70 V)
+inside a partition and 1.5% (10.5 mV) in the top grid. The partitions carry
+their grid on M1, M2, M5 and M6, with their supply pins on M6. The top has
+M1 and M2 rails and M5 and M6 straps as the partitions do, M7 straps of
+0.544 um (a pair every 10.8 um) that join the partitions' M6 pins, and a
+mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical), with a VDD and
+a VSS strap every 8 um on each. The scan-buffer macros are joined from M5 to
+their M4 pins.
+
+The block is fed from a bump array with a pitch of 40 um for each rail:
+VDD bumps at (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j)
+um, 168 in the base layout. Each bump is modelled as feed points on the M9
+straps of its rail under a 16 um pad, two on each strap, 528 for VDD and 480
+for VSS. The generator writes them to ``signoff/ndt_engine.bumps.toml``,
+and the flow stops when a feed point misses a strap of its rail.
+
+Port and crossing timing
+------------------------
+
+The scan ports take 30% of their clock's period outside the block on each
+side: chains 0 to 23 shift on ``core_clk`` and chain 24 on ``fabric_clk``,
+so the budget is 282 ps (``core_clk``) and 750 ps (``fabric_clk``) in
+functional mode and 3 ns at the 10 ns shift clock. Like the other port
+budgets, it counts from the mean clock arrival at the registers.
+
+Every path between ``core_clk`` and ``fabric_clk`` ends on a synchronizer's
+first stage or on a register that a synchronized request qualifies. Its
+delay is bounded to one period of the capturing clock (0.941 ns into the
+core, 2.5 ns into the fabric, 10 ns in shift mode) and has no hold check.
+The reset pins are bounded to one period of their own clock in the same
+way.
