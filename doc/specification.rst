@@ -1331,3 +1331,292 @@ delay is bounded to one period of the capturing clock (0.941 ns into the
 core, 2.5 ns into the fabric, 10 ns in shift mode) and has no hold check.
 The reset pins are bounded to one period of their own clock in the same
 way.
+
+Lane schedule
+-------------
+
+The lane forms the 91 products of a pair on seven shared 18x18 multipliers
+(``LANE_MULTIPLIERS`` = 7) in a modulo schedule with a frame of 13 cycles.
+Since 91 = 7 x 13, every multiplier slot of a frame carries one product, and a
+lane accepts a new pair every ceil(P / N) = ceil(91 / 7) = 13 cycles. The four
+lanes together take 4/13 = 0.308 pairs a cycle. The schedule below is written
+for N = 7 only. The RTL keeps the parameter, but other values have no
+schedule.
+
+Multiplier pipeline
+~~~~~~~~~~~~~~~~~~~
+
+A product takes three cycles. In the cycle in which it is listed, its two
+operands are selected and registered. The first product stage forms the
+Booth digits and reduces the partial products to a carry-save pair. The
+second product stage adds the carry-save pairs of the products that form one
+sum (a group) with one carry-propagate adder, applies the fixed shift,
+variable shift or clamp of that step, and writes the result into a register
+of the pair. The result can be selected three cycles after its own operands.
+Groups are formed by multipliers 0 and 1 (with 2 for a sum of three), 2 and
+3, and 4 and 5 (with 6). The second product of a difference is negated in
+its Booth digits.
+
+Frames and stages
+~~~~~~~~~~~~~~~~~
+
+Each pair has its own time t, counted from 0 in the cycle in which its
+first products select their operands. A pair enters at frame 0, so its t is
+13 s + frame in stage s. The frame counter runs only while a pair is in
+flight and otherwise rests at 0, so a pair that finds the lane empty starts
+at once. A pair passes through stages 0 (t 0 to 12), 1 (t 13 to 25) and 2
+(t 26 to 38), so at most three pairs are in flight. Every value has one
+register for each stage that reads it, and these registers move to the next
+stage at the end of frame 12.
+
+The slot table gives, for each frame and multiplier, the pair time, the
+result that the product belongs to, and the product. A minus sign marks a
+negated product. Names follow `Lane arithmetic details`_ (e is the Newton
+error, k the table index, g0 to g5 the gradient terms w y and w c, and
+C' the request covariance).
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - mult. 0
+     - mult. 1
+     - mult. 2
+     - mult. 3
+     - mult. 4
+     - mult. 5
+     - mult. 6
+   * - 0
+     - t0 A01: B02 B12
+     - t0 A01: -B01 B22
+     - t0 A02: B01 B12
+     - t0 A02: -B02 B11
+     - t0 A12: B01 B02
+     - t0 A12: -B00 B12
+     - t26 g1: w y1
+   * - 1
+     - t1 A00: B11 B22
+     - t1 A00: -B12 B12
+     - t27 S00: wr An00
+     - t27 S01: wr An01
+     - t27 S02: wr An02
+     - t27 S11: wr An11
+     - t27 S22: wr An22
+   * - 2
+     - t2 A11: B00 B22
+     - t2 A11: -B02 B02
+     - t2 A22: B00 B11
+     - t2 A22: -B01 B01
+     - t15 y0: r un0
+     - t15 y1: r un1
+     - t15 y2: r un2
+   * - 3
+     - t29 c0: d1 y2
+     - t29 c0: -d2 y1
+     - t29 c1: d2 y0
+     - t29 c1: -d0 y2
+     - t29 c2: d0 y1
+     - t29 c2: -d1 y0
+     - t29 S12: wr An12
+   * - 4
+     - t30 N00: S02 py
+     - t30 N00: -S01 pz
+     - t30 N01: S00 pz
+     - t30 N01: -S02 px
+     - t30 N21: S02 pz
+     - t30 N21: -S22 px
+     - t30 g0: w y0
+   * - 5
+     - t31 N02: S01 px
+     - t31 N02: -S00 py
+     - t31 N12: S11 px
+     - t31 N12: -S01 py
+     - t18 q: x0 y0
+     - t18 q: x1 y1
+     - t18 q: x2 y2
+   * - 6
+     - t32 N11: S01 pz
+     - t32 N11: -S12 px
+     - t32 N22: S12 px
+     - t32 N22: -S02 py
+     - t6 det: B00 An00
+     - t6 det: B01 An01
+     - t6 det: B02 An02
+   * - 7
+     - t33 N10: S12 py
+     - t33 N10: -S11 pz
+     - t33 N20: S22 py
+     - t33 N20: -S12 pz
+     - t33 G11: pz Nn01
+     - t33 G11: -px Nn21
+     - t33 g3: w c0
+   * - 8
+     - t8 u0: An00 x0
+     - t8 u0: An01 x1
+     - t8 u0: An02 x2
+     - t21 k: q EXP_SCALE
+     - t21 v0: C'xx y0
+     - t21 v0: C'xy y1
+     - t21 v0: C'xz y2
+   * - 9
+     - t35 G02: py Nn22
+     - t35 G02: -pz Nn12
+     - t35 G12: pz Nn02
+     - t35 G12: -px Nn22
+     - t35 g4: w c1
+     - t35 g5: w c2
+     - t35 g2: w y2
+   * - 10
+     - t36 G00: py Nn20
+     - t36 G00: -pz Nn10
+     - t36 G01: py Nn21
+     - t36 G01: -pz Nn11
+     - t36 G22: px Nn12
+     - t36 G22: -py Nn02
+     - t10 e: -m r0
+   * - 11
+     - t11 u1: An01 x0
+     - t11 u1: An11 x1
+     - t11 u1: An12 x2
+     - t24 wr: w r
+     - t11 u2: An02 x0
+     - t11 u2: An12 x1
+     - t11 u2: An22 x2
+   * - 12
+     - t25 v1: C'xy y0
+     - t25 v1: C'yy y1
+     - t25 v1: C'yz y2
+     - t12 r: r0 e
+     - t25 v2: C'xz y0
+     - t25 v2: C'yz y1
+     - t25 v2: C'zz y2
+
+Steps without a multiplier take one cycle each and write the pair's
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - step
+   * - 0
+     - x and B formed from the request and the record in the pair slot,
+       and copied with C' and p into stage 0
+   * - 5
+     - eA from the six cofactors, and An
+   * - 9
+     - L, m, the flag det > 0 and the S shift L - 4
+   * - 10
+     - r0 from the seed table, kept for the product at t12
+   * - 14
+     - eu, un and the y shift L + 3 - eu
+   * - 24
+     - w from the exponential table, and d0
+   * - 28
+     - d1 and d2
+
+The saturation of q, c and Nn is applied where they are selected as
+operands. The shifts of y and S, the clamps of r and k and the fixed shifts
+of e and wr are applied in the second product stage.
+
+Two results do not pass through a register of the pair. We take both cycles
+because no schedule with the step latencies above fills all 91 slots and
+adds the last term before t38 without them.
+
+* The Newton error e goes from the adder of the product at t10 straight into
+  the operand register of the product at t12, since nothing else reads it.
+* The six Hessian rotation terms are added in the second product stage of
+  their G group. The stage adds twice the term's sum to the difference and
+  writes bits 48:1 of the total into the sum, which is the sum plus
+  ``asr(G, 1)`` modulo 2\ :sup:`48`.
+
+Every other term is added in the cycle after its value is written. A pair
+whose det is not positive adds nothing, because the flag from t9 travels
+with the pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - terms added
+   * - 25
+     - score
+   * - 29
+     - gradient ty
+   * - 30
+     - Hessian (tx, tx), (tx, ty), (tx, tz), (ty, ty), (tz, tz)
+   * - 32
+     - Hessian (ty, tz)
+   * - 33
+     - gradient tx, Hessian (tx, rx), (tx, ry), (tz, ry)
+   * - 34
+     - Hessian (tx, rz), (ty, rz)
+   * - 35
+     - Hessian (ty, ry), (tz, rz), (ry, ry) in the product stage
+   * - 36
+     - gradient rx, Hessian (ty, rx), (tz, rx)
+   * - 37
+     - Hessian (rx, rz), (ry, rz) in the product stage
+   * - 38
+     - gradient tz, ry, rz, Hessian (rx, rx), (rx, ry), (rz, rz)
+
+Lookup and latency
+~~~~~~~~~~~~~~~~~~
+
+The lookup takes one request a cycle while one of two pair slots is free. A
+pair request takes a slot when it leaves the request buffer. A miss frees the
+slot in cycle 3 (bucket not valid) or cycle 5 (record not valid or another
+key), and a hit keeps it until the pair starts at frame 0. Map writes and
+the configuration request leave the buffer only while no pair is in the
+lookup or the arithmetic. A request that finds the buffer empty leaves it in
+the cycle in which it arrives.
+
+Cycles are counted from the request in the lane's input register, without
+contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - request in the input register, buffer bypassed, voxel key
+   * - 1
+     - hash a0 to a2
+   * - 2
+     - hash a3 and a4, bucket address on the index macros
+   * - 3
+     - bucket word, address = a4[29:21] xor d into the map address register
+   * - 4
+     - map record read
+   * - 5
+     - key compare, record into the pair slot
+   * - 6
+     - t0, the pair starts at frame 0
+   * - 44
+     - t38, the last terms are added
+   * - 45
+     - ``lane_idle`` is 1 at the port
+
+Against the latency budget of the plan, the lookup takes 5 cycles instead of
+6 and the arithmetic 38 cycles (t0 to t37) instead of 36, with the add in
+t38. From the input register to the last add the lane takes 44 cycles
+instead of 43, so it uses one of the four cycles of margin in the 72-cycle
+bound.
+
+At the ports, with a register on each side of the boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in cycle c
+     - result
+   * - ``req_valid``, buffer empty and a slot free
+     - ``req_credit`` pulse and ``lane_idle`` 0 in cycle c + 2
+   * - ``sum_read``
+     - ``sum_valid`` and the beat in cycle c + 2
+   * - ``lane_start``
+     - sums and read pointer cleared from cycle c + 2
+   * - ``rst_n`` low
+     - the lane's registers reset at the edge that ends cycle c + 1, with
+       the datapath clock gate forced open
