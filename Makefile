@@ -8,6 +8,7 @@ all: lane-place frontend-place
 include Makefile.partitions.mk
 include Makefile.top.mk
 include Makefile.ci.mk
+include Makefile.checks.mk
 
 # MODEL AND GENERATED SOURCES
 model:

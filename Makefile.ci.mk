@@ -1,6 +1,6 @@
 CI_OUT ?= build/ci
 CI_CORES ?= 8
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 ODB_PYTHON ?= openroad -python -no_splash
 
 comma := ,
