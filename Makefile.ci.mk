@@ -7,9 +7,9 @@ comma := ,
 CI_BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # DATABASES AND NETLISTS
-CI_LANE_PLACED ?= build/ndt_lane/3_place.odb
+CI_LANE_PLACED ?= build/ndt_lane/3_3_place_gp.odb
 CI_FRONTEND_NETLIST ?= build/ndt_frontend/1_2_yosys.v
-CI_ENGINE_NETLIST ?= build/ndt_engine/results/asap7/ndt_engine/base/1_2_yosys.v
+CI_ENGINE_NETLIST ?= build/ndt_engine/1_2_yosys.v
 
 # STEPS
 # Expected times on 8 cores: lock 5 s, bench 3 min (mutants add about 8 min),
@@ -44,7 +44,7 @@ ci-bench:
 	signoff run signoff/ndt_engine.toml --only $(CI_BENCH_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/bench
 
 ci-lane-place:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-place PARTITION_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-place-gp PARTITION_CORES=$(CI_CORES)
 
 ci-early-ndt_lane:
 	signoff run signoff/ndt_lane.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_lane

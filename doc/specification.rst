@@ -1171,19 +1171,45 @@ reset level arrives.
 Floorplan
 ---------
 
-The die is 433.026 x 349.920 um (8,019 sites by 1,296 rows), with the core
-1.08 um inside it. The height is the nearest multiple of eight rows to
-350 um, so that the keep-out, one eighth of the height, is a whole number
-of rows (43.74 um). The width gives 1.238:1 in the base layout. Revision B
-removes a strip of 26.028 um (482 sites, the first site count that reaches
-6% of the width) from the east edge, which leaves 406.998 um and 1.163:1.
-Both ratios lie within 3.5% of 1.2.
+The floorplan generator (``flow/ndt_engine/floorplan.py``) derives the die
+from the partitions' abstracts and places every partition and macro of the
+top. The height holds the south strip, two lane rows and the corridor (see
+`Corridor height`_) in seven eighths of it, because the north strip is as
+tall as the keep-out, one eighth of the height. It is rounded up to a
+multiple of eight rows, so that the keep-out is a whole number of rows. The
+base width is the smallest that holds the two lane columns, their channels,
+the east column and the strip of revision B (6% of the width, rounded up to
+the site grid), and that keeps revision B at 1.2:1 less 3.5% or more. The
+generator stops when the base width then exceeds 1.2:1 plus 3.5%. The core
+lies 1.08 um inside the die.
 
-The four lanes stand in two rows of two at the west, and every partition is
-placed on the grid below by the floorplan generator
-(``flow/ndt_engine/floorplan.py``), which reads the partitions' abstracts.
-The lane outline is still the planned one, and the front-end outline comes
-from its own floorplan.
+With the planned outlines (lanes 148 x 128 um) this gives 433.782 x
+352.080 um. The lanes came out 16% larger in area than planned, so the die
+grew. The figures below follow from the lane's abstract after global
+placement (158.652 x 137.970 um) and the front end's abstract after its
+clock tree (74.196 x 98.280 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - revision B
+   * - die (um)
+     - 460.404 x 373.680
+     - 432.756 x 373.680
+   * - aspect ratio
+     - 1.232
+     - 1.158
+   * - keep-out (um)
+     - 46.710 square
+     - 46.710 square
+   * - strip given up (um)
+     -
+     - 27.648 (512 sites)
+   * - east column width (um)
+     - 118.260
+     - 90.612
 
 .. list-table::
    :header-rows: 1
@@ -1193,48 +1219,49 @@ from its own floorplan.
      - lower left (um)
      - orientation
    * - ``u_lane2``, ``u_lane3``
-     - 148 x 128
-     - (1.080, 10.800), (160.974, 10.800)
+     - 158.652 x 137.970
+     - (1.080, 10.800), (171.612, 10.800)
      - R0
    * - ``u_lane0``, ``u_lane1``
-     - 148 x 128
-     - (1.080, 177.930), (160.974, 177.930)
+     - 158.652 x 137.970
+     - (1.080, 189.000), (171.612, 189.000)
      - MX
    * - ``u_frontend``
-     - 76.572 x 101.520
-     - (320.868, 107.460)
+     - 74.196 x 98.280
+     - (342.144, 119.610)
      - R0
    * - scan buffer, south pair
      - 33.25 x 84
-     - (320.868, 10.800), (373.720, 10.800)
+     - (342.144, 10.800), (398.398, 10.800)
      - MY, R0
    * - scan buffer, north pair
      - 33.25 x 84
-     - (320.868, 221.940), (373.720, 221.940)
+     - (342.144, 242.730), (398.398, 242.730)
      - MY, R0
 
 Both lane rows face the corridor with their pin edge, so the north row is
 mirrored. The regions of the top are:
 
-* The keep-out, 43.74 um square at the northwest corner. It holds a
-  placement blockage and routing obstructions on M1 to M7, and rows start
-  east of it, so only the M8 and M9 supply straps cross it.
-* The corridor, from y = 138.80 to 177.93 um (39.13 um) and from the west
-  core edge to the east column. It is a placement region that holds the
-  corridor register with the refill mux (``u_pair_corridor``) and the first
-  stage of the reduction (the registered lane sums of ``u_result_path``).
-  The region leaves 8.1 um of free rows along each lane edge, because the
-  legalizer keeps every other cell out of a region and the clock and repair
-  buffers of these units join no group.
+* The keep-out at the northwest corner. It holds a placement blockage and
+  routing obstructions on M1 to M7, and rows start east of it, so only the
+  M8 and M9 supply straps cross it.
+* The corridor, from y = 148.77 to 189.00 um (40.23 um) and from the west
+  core edge to the east column. A placement region in it holds the corridor
+  register with the refill mux (``u_pair_corridor``) and the first stage of
+  the reduction (the registered lane sums of ``u_result_path``). The region
+  leaves 8.1 um of free rows along each lane edge, because the legalizer
+  keeps every other cell out of a region and the clock and repair buffers of
+  these units join no group.
 * The north strip, as tall as the keep-out, east of it. It holds the rest
   of the result path and the ``res_`` registers.
-* The east column, from x = 320.868 um to the east edge (112.16 um, 86.13 um
-  in revision B). It holds the front end at the corridor mouth, centred on
-  the corridor, and the two scan-buffer pairs above and below it. Each pair
-  is a mirrored macro and a plain one whose pins face a shared channel of
-  19.602 um, where the write data and the read mux of that pair sit.
-* The strip that revision B gives up, east of x = 406.998 um. It holds no
-  partition and no macro, only the ``vox_`` input registers and top logic.
+* The east column, east of x = 342.144 um. It holds the front end at the
+  corridor mouth, centred on the corridor, and the two scan-buffer pairs
+  above and below it. Each pair is a mirrored macro and a plain one whose
+  pins face a shared channel (23.004 um, at least 14 um), where the write
+  data and the read mux of that pair sit. The pairs and the front end lie
+  within the core of revision B.
+* The strip that revision B gives up. It holds no partition and no macro,
+  only the ``vox_`` input registers and top logic.
 * The south strip, from the core edge to y = 10.80 um (9.72 um of rows). It
   holds the AHB-Lite slave, the fabric registers, the synchronizers and the
   ``map_`` input registers.
@@ -1256,11 +1283,12 @@ the lane abstract by the generator. They run on the horizontal layers M4
 (0.048 um pitch) and M6 (0.064 um), which give 36.46 tracks a micron. The
 top's M6 supply straps (0.288 um, a VDD and a VSS strap every 5.4 um, each
 taking 6 tracks) remove 2.22 tracks a micron, and the global router derates
-the rest by 25%, which leaves 25.68 usable tracks a micron. The trunk
-therefore needs 29.72 um. The corridor gets the 39.13 um that the lanes,
-the north strip and the south strip leave, and the remaining 9.41 um hold
-the register stage and the escapes to the lane pins on both edges. The
-generator stops when the corridor is lower than the trunk.
+the rest by 25%, which leaves 25.68 usable tracks a micron, so the trunk
+needs 29.72 um. The trunk may fill three quarters of the corridor, which
+leaves the rest for the register stage, the clock and the turns into the
+lane pins on both edges, so the corridor is planned at 39.63 um and gets
+40.23 um once the lane rows are on the row grid. The generator stops when
+the corridor is lower than the trunk.
 
 Pins
 ~~~~
@@ -1279,23 +1307,23 @@ on the new east edge.
      - range (um)
    * - east
      - ``vox_*``
-     - y = 10.80 to 306.18
+     - y = 10.80 to 326.97
    * - west
      - ``scan_*``
-     - y = 139.80 to 176.93 (the corridor)
+     - y = 149.77 to 188.00 (the corridor)
    * - north
      - ``res_*``
-     - x = 115.03 to 195.03 (above the channel between the lane columns)
+     - x = 125.67 to 205.67 (above the channel between the lane columns)
    * - south
      - ``map_*``
-     - x = 5.08 to 304.97
+     - x = 5.08 to 326.26
    * - south
      - ``core_clk``, ``core_rst_n``, ``test_mode``, ``fabric_clk``,
        ``fabric_rst_n``
-     - x = 310.97 to 318.87
+     - x = 332.26 to 340.14
    * - south
      - ``ahb_*``
-     - x = 322.87 to 405.00
+     - x = 344.14 to 429.68
 
 Power
 ~~~~~
@@ -1311,19 +1339,21 @@ their M4 pins.
 
 The block is fed from a bump array with a pitch of 40 um for each rail:
 VDD bumps at (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j)
-um, 168 in the base layout. Each bump is modelled as feed points on the M9
-straps of its rail under a 16 um pad, two on each strap, 528 for VDD and 480
-for VSS. The generator writes them to ``signoff/ndt_engine.bumps.toml``,
-and the flow stops when a feed point misses a strap of its rail.
+um, 198 in the base layout. Each bump is modelled as feed points on the M9
+straps of its rail under a 16 um pad, two on each strap, 594 for each
+rail. The generator writes them to ``signoff/ndt_engine.bumps.toml``, and
+the flow stops when a feed point misses a strap of its rail.
 
 Port and crossing timing
 ------------------------
 
-The scan ports take 30% of their clock's period outside the block on each
-side: chains 0 to 23 shift on ``core_clk`` and chain 24 on ``fabric_clk``,
-so the budget is 282 ps (``core_clk``) and 750 ps (``fabric_clk``) in
-functional mode and 3 ns at the 10 ns shift clock. Like the other port
-budgets, it counts from the mean clock arrival at the registers.
+Chains 0 to 23 shift on ``core_clk`` and chain 24 on ``fabric_clk``. The
+scan ports take 3 ns outside the block on each side at the 10 ns shift
+clock (30%). In functional mode they carry nothing and take 10% of their
+clock's period (94 ps for ``core_clk``, 250 ps for ``fabric_clk``), because
+the front end's chains cross the die to the west edge without a register.
+Like the other port budgets, these count from the mean clock arrival at the
+registers.
 
 Every path between ``core_clk`` and ``fabric_clk`` ends on a synchronizer's
 first stage or on a register that a synchronized request qualifies. Its

@@ -1,0 +1,36 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# DESIGN
+export DESIGN_NAME = ndt_lane
+export DESIGN_NICKNAME = ndt_lane
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/lane/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/ndt_lane.sdc
+export PARTITION_SDC = $(SDC_FILE)
+
+# SRAMS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+include $(PROJECT_DIR)/flow/common/partition.mk
+
+# Synthesis reads the exponential table (256 x 17 bits) as a ROM before it
+# maps it to gates, and the flow's default limit on such arrays is 4,096 bits.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# OUTLINE
+# Sized for 54% of the core less the SRAMs after placement, in the aspect of
+# the lane's place in the top, where two lanes sit side by side in a row.
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_ASPECT = 1.156
+export OUTLINE_GROWTH = 1.05
+export MACRO_PLACEMENT_TCL = $(FLOW_COMMON)/macro_place.tcl
+
+# PINS
+# Every port faces the corridor on the north edge. Both rows of lanes take
+# the pair bus in the same bit order, lowest bit at the west, since the north
+# row is mirrored about x only. Control, sums, clock and test pins sit in the
+# middle of the edge, between the two halves of the bus.
+export PINS_NORTH = req_data[0:319] req_valid lane_start sum_read rst_n scan_en test_mode \
+                    scan_in core_clk scan_out req_credit lane_idle sum_valid sum_data \
+                    req_data[320:639]
