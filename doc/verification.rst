@@ -163,8 +163,8 @@ simulation.
      - ``pair_latency_cycles`` 65 (goal at most 72), the same in each lane
    * - ``test=three_hits``
      - 7 us
-     - steady rate 307.4 pairs a kcycle (at least 292.3), 768 pairs in
-       2,665 cycles and 384 in 1,416
+     - steady rate 307.7 pairs a kcycle (at least 292.3), 768 pairs in
+       2,665 cycles and 384 in 1,417
    * - ``test=index_stress``
      - 10 us
      -
