@@ -3,11 +3,43 @@ Runs
 
 Every flow and sign-off run that decided something has a row here, failed
 runs too, and a short record of its own in this folder under the same name.
-A run is named by its level, revision and change (for example
-``lane-base-first-place``), never by a date. Setup slacks are taken at the
-slow corner and hold slack at the fast corner. Overflow is the global
-router's total, and area is the placed standard-cell area.
+A run is named by its level, revision and change, never by a date. Setup
+slack is taken at the slow corner and hold slack at the fast corner. Figures
+marked "flow" are the flow's own final report, not sign-off's. Overflow is
+the global router's total, and area is the placed standard-cell area.
 
-+-----+---------------+----------+----------+-----------+----------+-----------+-------------+
-| run | stage reached | WNS (ps) | TNS (ps) | hold (ps) | overflow | DRC count | area (um2)  |
-+-----+---------------+----------+----------+-----------+----------+-----------+-------------+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - `lane-base-first-place <lane-base-first-place.rst>`_
+     - placement
+     - -212
+     - -85,345
+     - not timed
+     - not routed
+     - not routed
+     - 8,080
+   * - `frontend-base-first-route <frontend-base-first-route.rst>`_
+     - GDS
+     - 0 (flow)
+     - 0 (flow)
+     - +0.8 (flow)
+     - 0
+     - 0
+     - 3,774
+   * - `engine-base-first-place <engine-base-first-place.rst>`_
+     - placement
+     - -220
+     - -447
+     - -27.6 (ideal clocks)
+     - 0
+     - not routed
+     - 108,685 (partitions included)
