@@ -1650,3 +1650,40 @@ At the ports, with a register on each side of the boundary:
    * - ``rst_n`` low
      - the lane's registers reset at the edge that ends cycle c + 1, with
        the datapath clock gate forced open
+
+Sizing
+------
+
+A pair takes P = 91 products, so a lane with N multipliers takes a pair
+every ceil(91/N) cycles: 16 at N = 6, 13 at N = 7 and 12 at N = 8. The
+requirements call for 4/14 pairs per cycle, an interval of 14 cycles at
+most, which N = 6 cannot meet. Its cell count was therefore not taken,
+and N = 8 has no slot table, so it was not synthesized either. We use
+``LANE_MULTIPLIERS = 7``.
+
+The first syntheses count far more cells than the estimates, mainly in
+the lane's three pair contexts, its seven multipliers and their product
+adders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - planned limit (1.5 times allowed)
+   * - ``ndt_lane`` (each of four)
+     - 26,000
+     - 59,773
+     - 52,000
+   * - ``ndt_frontend``
+     - 18,000
+     - 23,803
+     - 36,000
+   * - ``ndt_engine`` (own logic)
+     - 10,000
+     - 12,217
+     - 20,000
+
+The block totals about 275,000 cells against the estimate of 132,000.
+The floorplan follows the real areas (see `Floorplan`_).
