@@ -9,6 +9,7 @@
     "rtl/common/ndt_sram_256x64.sv",
     "rtl/lane/ndt_lane_tables.sv",
     "rtl/lane/ndt_lane_config.sv",
+    "rtl/lane/ndt_lane_adder.sv",
     "rtl/lane/ndt_lane_multiplier.sv",
     "rtl/lane/ndt_lane_product_group.sv",
     "rtl/lane/ndt_lane_arithmetic.sv",

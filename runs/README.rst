@@ -43,3 +43,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - not routed
      - 108,685 (partitions included)
+   * - `lane-base-retimed-place <lane-base-retimed-place.rst>`_
+     - placement
+     - -1.8
+     - -13.4
+     - not timed
+     - not routed
+     - not routed
+     - 14,244 (with macros)

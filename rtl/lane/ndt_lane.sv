@@ -62,6 +62,7 @@ module ndt_lane #(
   logic [107:0] pair_covariance;
   logic [53:0]  pair_rotated_mean;
   logic [3:0]   frame;
+  logic [3:0]   frame_next;
   logic         occupied_1;
   logic         occupied_2;
   logic         arithmetic_busy;
@@ -179,6 +180,7 @@ module ndt_lane #(
     .pair_ready (pair_ready),
     .pair_take  (pair_take),
     .frame      (frame),
+    .frame_next (frame_next),
     .occupied_1 (occupied_1),
     .occupied_2 (occupied_2),
     .busy       (arithmetic_busy),
@@ -200,6 +202,7 @@ module ndt_lane #(
   ) u_arithmetic (
     .clk                  (datapath_clk),
     .frame                (frame),
+    .frame_next           (frame_next),
     .occupied_1           (occupied_1),
     .occupied_2           (occupied_2),
     .exp_scale            (exp_scale),

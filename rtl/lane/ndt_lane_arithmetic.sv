@@ -6,6 +6,7 @@ module ndt_lane_arithmetic
 ) (
   input  logic         clk,
   input  logic [3:0]   frame,
+  input  logic [3:0]   frame_next,
   input  logic         occupied_1,
   input  logic         occupied_2,
   input  logic [17:0]  exp_scale,
@@ -60,6 +61,7 @@ module ndt_lane_arithmetic
   logic signed [17:0] y_2 [3];
   logic signed [36:0] q_1;
   logic        [7:0]  index_1;
+  logic               index_high_1;       // q EXP_SCALE above the table
   logic        [16:0] w_1;
   logic        [16:0] w_2;
   logic signed [17:0] wr_2;
@@ -78,6 +80,7 @@ module ndt_lane_arithmetic
   logic signed [17:0] cross_operand [3];
   logic signed [17:0] weight_2;
   logic signed [17:0] seed_table;
+  logic        [16:0] weight_table;
   logic signed [17:0] newton_error;
 
   // MULTIPLIERS
@@ -87,11 +90,22 @@ module ndt_lane_arithmetic
   logic [48:0]        partial_sum [M];
   logic [48:0]        partial_carry [M];
 
-  // SECOND PRODUCT STAGE
+  // REGISTERED FRAME DECODES
   logic               group_0_triple;
+  logic               group_0_merge_early;
+  logic               group_0_merge_late;
+  logic               group_2_merge_early;
+  logic               group_2_merge_late;
+  logic               group_4_triple;
+  logic               group_4_merge_early;
+  logic               group_4_merge_late;
+  logic               newton_constant;
+  logic [12:0]        add_phase;
+  logic               unused_phase;
+
+  // SECOND PRODUCT STAGE
   logic [48:0]        group_0_merge_row;
   logic [48:0]        group_2_merge_row;
-  logic               group_4_triple;
   logic [48:0]        group_4_merge_row;
   logic [48:0]        group_0_row [6];
   logic [48:0]        group_2_row [6];
@@ -106,6 +120,7 @@ module ndt_lane_arithmetic
   logic [36:0]        result_5;
   logic [36:0]        result_6;
   logic [5:0]         shift_amount;
+  logic [36:1]        shift_range;        // bits that must copy the sign
   logic signed [17:0] shifted_2;
   logic signed [17:0] shifted_3;
   logic signed [17:0] shifted_4;
@@ -135,7 +150,12 @@ module ndt_lane_arithmetic
   // DERIVED OPERAND LOGIC
   assign q_operand = saturate(53'(q_1 >>> (Y_FRACTION - Q_FRACTION)));
   assign weight_2 = {1'b0, w_2};
-  assign seed_table = {1'b0, reciprocal_seed(mantissa_0[15:10])};
+
+  // Both tables are addressed through a gate, so that synthesis keeps their
+  // address registers ahead of the table instead of moving them behind it onto
+  // the adder. The mantissa of a positive det always has bit 16 set.
+  assign seed_table = {1'b0, reciprocal_seed(mantissa_0[15:10] & {6{mantissa_0[16]}})};
+  assign weight_table = exp_weight(index_1 | {8{index_high_1}});
 
   for (genvar k = 0; k < 9; k++) begin : g_nn
     assign nn[k] = saturate(53'(n_2[k] >>> N_SHIFT));
@@ -396,7 +416,7 @@ module ndt_lane_arithmetic
         select_a[6] = an_0[5];
         select_b[6] = x_0[2];
         // t24: w r
-        select_a[3] = {1'b0, exp_weight(index_1)};
+        select_a[3] = {1'b0, weight_table};
         select_b[3] = reciprocal_1;
       end
       4'd12: begin
@@ -437,49 +457,22 @@ module ndt_lane_arithmetic
   // The second product stage of frame f finishes the products of frame f - 2.
   // Groups are multipliers 0 and 1 (with 2), 2 and 3, and 4 and 5 (with 6). A merge
   // adds twice a Hessian rotation sum, so that bits 48:1 are that sum plus half
-  // the difference.
-  always_comb begin
-    group_0_triple = 1'b0;
-    group_0_merge_row = 49'd0;
-    group_2_merge_row = 49'd0;
-    group_4_triple = 1'b0;
-    group_4_merge_row = 49'd0;
-
-    case (frame)
-      4'd0: begin
-        group_0_triple = 1'b1;
-        group_4_triple = 1'b1;
-      end
-      4'd1: begin
-        group_0_triple = 1'b1;
-        group_4_triple = 1'b1;
-      end
-      4'd7: begin
-        group_4_triple = 1'b1;
-      end
-      4'd8: begin
-        group_4_triple = 1'b1;
-      end
-      4'd9: begin
-        group_4_merge_row = {sum[25], 1'b0};
-      end
-      4'd10: begin
-        group_0_triple = 1'b1;
-        group_4_triple = 1'b1;
-      end
-      4'd11: begin
-        group_0_merge_row = {sum[24], 1'b0};
-        group_2_merge_row = {sum[26], 1'b0};
-      end
-      4'd12: begin
-        group_0_merge_row = {sum[22], 1'b0};
-        group_2_merge_row = {sum[23], 1'b0};
-        group_4_merge_row = {sum[27], 1'b0};
-      end
-      default: begin
-      end
-    endcase
+  // the difference. The selects are decoded from the next frame and registered.
+  always_ff @(posedge clk) begin
+    group_0_triple <= (frame_next == 4'd0) | (frame_next == 4'd1) | (frame_next == 4'd10);
+    group_4_triple <= (frame_next == 4'd0) | (frame_next == 4'd1) | (frame_next == 4'd7) | (frame_next == 4'd8) | (frame_next == 4'd10);
+    group_0_merge_early <= (frame_next == 4'd11);
+    group_0_merge_late <= (frame_next == 4'd12);
+    group_2_merge_early <= (frame_next == 4'd11);
+    group_2_merge_late <= (frame_next == 4'd12);
+    group_4_merge_early <= (frame_next == 4'd9);
+    group_4_merge_late <= (frame_next == 4'd12);
+    newton_constant <= (frame_next == 4'd12);
   end
+
+  assign group_0_merge_row = ({49{group_0_merge_early}} & {sum[24], 1'b0}) | ({49{group_0_merge_late}} & {sum[22], 1'b0});
+  assign group_2_merge_row = ({49{group_2_merge_early}} & {sum[26], 1'b0}) | ({49{group_2_merge_late}} & {sum[23], 1'b0});
+  assign group_4_merge_row = ({49{group_4_merge_early}} & {sum[25], 1'b0}) | ({49{group_4_merge_late}} & {sum[27], 1'b0});
 
   // SECOND PRODUCT STAGE
   assign group_0_row[0] = partial_sum[0];
@@ -506,7 +499,7 @@ module ndt_lane_arithmetic
   // 2^34 completes the Newton error 2^34 - m r0 at frame 12
   assign single_6_row[0] = partial_sum[6][36:0];
   assign single_6_row[1] = partial_carry[6][36:0];
-  assign single_6_row[2] = (frame == 4'd12) ? 37'h4_0000_0000 : 37'd0;
+  assign single_6_row[2] = {2'b00, newton_constant, 34'd0};
   assign single_6_row[3] = 37'd0;
   assign single_6_row[4] = 37'd0;
   assign single_6_row[5] = 37'd0;
@@ -533,18 +526,43 @@ module ndt_lane_arithmetic
 
   // Single products of multipliers 2 and 4 bypass their group, because the variable
   // shift that follows them has no time for the group's carry-save levels.
-  assign single_2 = partial_sum[2][36:0] + partial_carry[2][36:0];
-  assign result_3 = partial_sum[3][36:0] + partial_carry[3][36:0];
-  assign single_4 = partial_sum[4][36:0] + partial_carry[4][36:0];
-  assign result_5 = partial_sum[5][36:0] + partial_carry[5][36:0];
+  ndt_lane_adder #(.WIDTH(37)) u_single_2 (
+    .a   (partial_sum[2][36:0]),
+    .b   (partial_carry[2][36:0]),
+    .sum (single_2)
+  );
 
-  // Variable shifts of y (frame 4) and S (frames 3 and 5)
-  assign shift_amount = (frame == 4'd4) ? shift_y_1 : shift_s_2;
-  assign shifted_2 = shift_saturate(single_2, shift_amount);
-  assign shifted_3 = shift_saturate(result_3, shift_amount);
-  assign shifted_4 = shift_saturate(single_4, shift_amount);
-  assign shifted_5 = shift_saturate(result_5, shift_amount);
-  assign shifted_6 = shift_saturate(result_6, shift_amount);
+  ndt_lane_adder #(.WIDTH(37)) u_single_3 (
+    .a   (partial_sum[3][36:0]),
+    .b   (partial_carry[3][36:0]),
+    .sum (result_3)
+  );
+
+  ndt_lane_adder #(.WIDTH(37)) u_single_4 (
+    .a   (partial_sum[4][36:0]),
+    .b   (partial_carry[4][36:0]),
+    .sum (single_4)
+  );
+
+  ndt_lane_adder #(.WIDTH(37)) u_single_5 (
+    .a   (partial_sum[5][36:0]),
+    .b   (partial_carry[5][36:0]),
+    .sum (result_5)
+  );
+
+  // Variable shifts of y (frame 4) and S (frames 3 and 5), amount registered a
+  // frame ahead. The range check is made on the sum before the shift, from a
+  // mask registered with the amount, so that it runs beside the shifter.
+  always_ff @(posedge clk) begin
+    shift_amount <= (frame_next == 4'd4) ? shift_y_1 : shift_s_2;
+    shift_range <= range_mask((frame_next == 4'd4) ? shift_y_1 : shift_s_2);
+  end
+
+  assign shifted_2 = shift_saturate(single_2, shift_amount, shift_range);
+  assign shifted_3 = shift_saturate(result_3, shift_amount, shift_range);
+  assign shifted_4 = shift_saturate(single_4, shift_amount, shift_range);
+  assign shifted_5 = shift_saturate(result_5, shift_amount, shift_range);
+  assign shifted_6 = shift_saturate(result_6, shift_amount, shift_range);
 
   // BLOCK EXPONENT OF THE COFACTORS
   always_comb begin
@@ -715,18 +733,13 @@ module ndt_lane_arithmetic
         u_0 <= result_0[36:0];
         seed_0 <= seed_table[16:0];
         // t23: table index and v0
-        if (result_3[36]) begin
-          index_1 <= 8'd0;
-        end else if (|result_3[35:EXP_SHIFT+8]) begin
-          index_1 <= 8'd255;
-        end else begin
-          index_1 <= result_3[EXP_SHIFT+7:EXP_SHIFT];
-        end
+        index_1 <= result_3[36] ? 8'd0 : result_3[EXP_SHIFT+7:EXP_SHIFT];
+        index_high_1 <= ~result_3[36] & (|result_3[35:EXP_SHIFT+8]);
         v_1 <= result_4[36:0];
       end
       4'd11: begin
         // t24: score weight and d0
-        w_1 <= exp_weight(index_1);
+        w_1 <= weight_table;
         d_1 <= saturate(53'(p_1[0]) - 53'(v_1 >>> (Y_FRACTION - 4)));
         // t37: gradient ry, rz, tz
         gradient_2[4] <= single_4[35:0];
@@ -744,58 +757,44 @@ module ndt_lane_arithmetic
   assign live_1 = occupied_1 & det_ok_1;
   assign live_2 = occupied_2 & det_ok_2;
 
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < 13; f++) begin
+      add_phase[f] <= (frame_next == 4'(f));
+    end
+  end
+
+  assign unused_phase = ^{add_phase[5], add_phase[2:0]};
+
   always_comb begin
     term_enable = '0;
-    case (frame)
-      4'd3: begin
-        term_enable[2] = live_2;
-      end
-      4'd4: begin
-        term_enable[7] = live_2;
-        term_enable[8] = live_2;
-        term_enable[9] = live_2;
-        term_enable[13] = live_2;
-        term_enable[18] = live_2;
-      end
-      4'd6: begin
-        term_enable[14] = live_2;
-      end
-      4'd7: begin
-        term_enable[1] = live_2;
-        term_enable[10] = live_2;
-        term_enable[11] = live_2;
-        term_enable[20] = live_2;
-      end
-      4'd8: begin
-        term_enable[12] = live_2;
-        term_enable[17] = live_2;
-      end
-      4'd9: begin
-        term_enable[16] = live_2;
-        term_enable[21] = live_2;
-        term_enable[25] = live_2;
-      end
-      4'd10: begin
-        term_enable[4] = live_2;
-        term_enable[15] = live_2;
-        term_enable[19] = live_2;
-      end
-      4'd11: begin
-        term_enable[24] = live_2;
-        term_enable[26] = live_2;
-      end
-      4'd12: begin
-        term_enable[0] = live_1;
-        term_enable[3] = live_2;
-        term_enable[5] = live_2;
-        term_enable[6] = live_2;
-        term_enable[22] = live_2;
-        term_enable[23] = live_2;
-        term_enable[27] = live_2;
-      end
-      default: begin
-      end
-    endcase
+    term_enable[2] = add_phase[3] & live_2;
+    term_enable[7] = add_phase[4] & live_2;
+    term_enable[8] = add_phase[4] & live_2;
+    term_enable[9] = add_phase[4] & live_2;
+    term_enable[13] = add_phase[4] & live_2;
+    term_enable[18] = add_phase[4] & live_2;
+    term_enable[14] = add_phase[6] & live_2;
+    term_enable[1] = add_phase[7] & live_2;
+    term_enable[10] = add_phase[7] & live_2;
+    term_enable[11] = add_phase[7] & live_2;
+    term_enable[20] = add_phase[7] & live_2;
+    term_enable[12] = add_phase[8] & live_2;
+    term_enable[17] = add_phase[8] & live_2;
+    term_enable[16] = add_phase[9] & live_2;
+    term_enable[21] = add_phase[9] & live_2;
+    term_enable[25] = add_phase[9] & live_2;
+    term_enable[4] = add_phase[10] & live_2;
+    term_enable[15] = add_phase[10] & live_2;
+    term_enable[19] = add_phase[10] & live_2;
+    term_enable[24] = add_phase[11] & live_2;
+    term_enable[26] = add_phase[11] & live_2;
+    term_enable[0] = add_phase[12] & live_1;
+    term_enable[3] = add_phase[12] & live_2;
+    term_enable[5] = add_phase[12] & live_2;
+    term_enable[6] = add_phase[12] & live_2;
+    term_enable[22] = add_phase[12] & live_2;
+    term_enable[23] = add_phase[12] & live_2;
+    term_enable[27] = add_phase[12] & live_2;
   end
 
   // TERM VALUES
@@ -821,81 +820,62 @@ module ndt_lane_arithmetic
 
   // SHARED ACCUMULATE ADDERS
   // At most five terms are added in one frame, so five adders serve the 22 terms
-  // that are not merged into a product stage.
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      add_sum[k] = 48'd0;
-      add_term[k] = 48'd0;
-    end
+  // that are not merged into a product stage. Their one-hot selects are registered.
+  assign add_sum[0] = ({48{add_phase[4]}} & sum[7])
+                    | ({48{add_phase[7]}} & sum[1])
+                    | ({48{add_phase[8]}} & sum[17])
+                    | ({48{add_phase[10]}} & sum[19]);
+  assign add_term[0] = ({48{add_phase[4]}} & term_source[7])
+                     | ({48{add_phase[7]}} & term_source[1])
+                     | ({48{add_phase[8]}} & term_source[17])
+                     | ({48{add_phase[10]}} & term_source[19]);
 
-    case (frame)
-      4'd3: begin
-        add_sum[4] = sum[2];
-        add_term[4] = term_source[2];
-      end
-      4'd4: begin
-        add_sum[0] = sum[7];
-        add_term[0] = term_source[7];
-        add_sum[1] = sum[8];
-        add_term[1] = term_source[8];
-        add_sum[2] = sum[9];
-        add_term[2] = term_source[9];
-        add_sum[3] = sum[13];
-        add_term[3] = term_source[13];
-        add_sum[4] = sum[18];
-        add_term[4] = term_source[18];
-      end
-      4'd6: begin
-        add_sum[4] = sum[14];
-        add_term[4] = term_source[14];
-      end
-      4'd7: begin
-        add_sum[0] = sum[1];
-        add_term[0] = term_source[1];
-        add_sum[1] = sum[10];
-        add_term[1] = term_source[10];
-        add_sum[2] = sum[11];
-        add_term[2] = term_source[11];
-        add_sum[3] = sum[20];
-        add_term[3] = term_source[20];
-      end
-      4'd8: begin
-        add_sum[0] = sum[17];
-        add_term[0] = term_source[17];
-        add_sum[4] = sum[12];
-        add_term[4] = term_source[12];
-      end
-      4'd9: begin
-        add_sum[1] = sum[16];
-        add_term[1] = term_source[16];
-        add_sum[2] = sum[21];
-        add_term[2] = term_source[21];
-      end
-      4'd10: begin
-        add_sum[0] = sum[19];
-        add_term[0] = term_source[19];
-        add_sum[3] = sum[4];
-        add_term[3] = term_source[4];
-        add_sum[4] = sum[15];
-        add_term[4] = term_source[15];
-      end
-      4'd12: begin
-        add_sum[1] = sum[0];
-        add_term[1] = term_source[0];
-        add_sum[2] = sum[3];
-        add_term[2] = term_source[3];
-        add_sum[3] = sum[5];
-        add_term[3] = term_source[5];
-        add_sum[4] = sum[6];
-        add_term[4] = term_source[6];
-      end
-      default: begin
-      end
-    endcase
-  end
+  assign add_sum[1] = ({48{add_phase[4]}} & sum[8])
+                    | ({48{add_phase[7]}} & sum[10])
+                    | ({48{add_phase[9]}} & sum[16])
+                    | ({48{add_phase[12]}} & sum[0]);
+  assign add_term[1] = ({48{add_phase[4]}} & term_source[8])
+                     | ({48{add_phase[7]}} & term_source[10])
+                     | ({48{add_phase[9]}} & term_source[16])
+                     | ({48{add_phase[12]}} & term_source[0]);
+
+  assign add_sum[2] = ({48{add_phase[4]}} & sum[9])
+                    | ({48{add_phase[7]}} & sum[11])
+                    | ({48{add_phase[9]}} & sum[21])
+                    | ({48{add_phase[12]}} & sum[3]);
+  assign add_term[2] = ({48{add_phase[4]}} & term_source[9])
+                     | ({48{add_phase[7]}} & term_source[11])
+                     | ({48{add_phase[9]}} & term_source[21])
+                     | ({48{add_phase[12]}} & term_source[3]);
+
+  assign add_sum[3] = ({48{add_phase[4]}} & sum[13])
+                    | ({48{add_phase[7]}} & sum[20])
+                    | ({48{add_phase[10]}} & sum[4])
+                    | ({48{add_phase[12]}} & sum[5]);
+  assign add_term[3] = ({48{add_phase[4]}} & term_source[13])
+                     | ({48{add_phase[7]}} & term_source[20])
+                     | ({48{add_phase[10]}} & term_source[4])
+                     | ({48{add_phase[12]}} & term_source[5]);
+
+  assign add_sum[4] = ({48{add_phase[3]}} & sum[2])
+                    | ({48{add_phase[4]}} & sum[18])
+                    | ({48{add_phase[6]}} & sum[14])
+                    | ({48{add_phase[8]}} & sum[12])
+                    | ({48{add_phase[10]}} & sum[15])
+                    | ({48{add_phase[12]}} & sum[6]);
+  assign add_term[4] = ({48{add_phase[3]}} & term_source[2])
+                     | ({48{add_phase[4]}} & term_source[18])
+                     | ({48{add_phase[6]}} & term_source[14])
+                     | ({48{add_phase[8]}} & term_source[12])
+                     | ({48{add_phase[10]}} & term_source[15])
+                     | ({48{add_phase[12]}} & term_source[6]);
 
   for (genvar k = 0; k < 5; k++) begin : g_accumulate
-    assign add_result[k] = add_sum[k] + add_term[k];
+    ndt_lane_adder #(.WIDTH(48)) u_adder (
+      .a   (add_sum[k]),
+      .b   (add_term[k]),
+      .sum (add_result[k])
+    );
   end
 
   // Sum of each term after its add
@@ -928,21 +908,38 @@ module ndt_lane_arithmetic
   assign term_value[26] = result_2[48:1];
   assign term_value[27] = result_4[48:1];
 
+  // In range when bits 52:17 all copy the sign, which needs no comparator
   function automatic logic signed [17:0] saturate(input logic signed [52:0] value);
-    if (value > 53'sd131071) begin
-      saturate = 18'sd131071;
-    end else if (value < -53'sd131072) begin
+    if ((&value[52:17]) | ~(|value[52:17])) begin
+      saturate = value[17:0];
+    end else if (value[52]) begin
       saturate = -18'sd131072;
     end else begin
-      saturate = value[17:0];
+      saturate = 18'sd131071;
     end
   endfunction
 
-  // Right shift by amount - 16, which is a left shift of up to 16 when negative
-  function automatic logic signed [17:0] shift_saturate(input logic [36:0] value, input logic [5:0] amount);
+  // Right shift by amount - 16, which is a left shift of up to 16 when negative.
+  // The result fits in 18 bits exactly when value bits 36 to amount + 1 copy the
+  // sign.
+  function automatic logic signed [17:0] shift_saturate(input logic [36:0] value, input logic [5:0] amount, input logic [36:1] range);
     logic signed [52:0] widened;
+    logic signed [17:0] shifted;
     widened = signed'({value, 16'd0});
-    shift_saturate = saturate(widened >>> amount);
+    shifted = 18'(widened >>> amount);
+    if (~(|((value[36:1] ^ {36{value[36]}}) & range))) begin
+      shift_saturate = shifted;
+    end else if (value[36]) begin
+      shift_saturate = -18'sd131072;
+    end else begin
+      shift_saturate = 18'sd131071;
+    end
+  endfunction
+
+  function automatic logic [36:1] range_mask(input logic [5:0] amount);
+    for (int bit_index = 1; bit_index <= 36; bit_index++) begin
+      range_mask[bit_index] = (bit_index > int'(amount));
+    end
   endfunction
 
 endmodule

@@ -5,6 +5,7 @@ module ndt_lane_frame_control (
   input  logic       pair_ready,
   output logic       pair_take,
   output logic [3:0] frame,
+  output logic [3:0] frame_next,
   output logic       occupied_1,
   output logic       occupied_2,
   output logic       busy,
@@ -38,14 +39,28 @@ module ndt_lane_frame_control (
   end
 
   // FRAME COUNTER
+  // The arithmetic registers its own frame decodes from the next frame, so that
+  // no select of the second product stage or the sums waits for a decode.
+  always_comb begin
+    if (!reset_n) begin
+      frame_next = 4'd0;
+    end else if (!advance) begin
+      frame_next = frame;
+    end else if (frame == 4'd12) begin
+      frame_next = 4'd0;
+    end else begin
+      frame_next = frame + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame <= frame_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      frame <= 4'd0;
       stage_valid <= 3'b000;
     end else begin
-      if (advance) begin
-        frame <= (frame == 4'd12) ? 4'd0 : frame + 4'd1;
-      end
       if (frame == 4'd0) begin
         stage_valid[0] <= pair_take;
       end

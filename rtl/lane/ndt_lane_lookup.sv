@@ -218,13 +218,14 @@ module ndt_lane_lookup (
 
   assign empty = ~(valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | (|slot_busy));
 
+  // A 19-bit sum is out of range exactly when its top two bits differ
   function automatic logic [17:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd131071) begin
-      saturate = 18'h1ffff;
-    end else if (value < -19'sd131072) begin
+    if (value[18] == value[17]) begin
+      saturate = value[17:0];
+    end else if (value[18]) begin
       saturate = 18'h20000;
     end else begin
-      saturate = value[17:0];
+      saturate = 18'h1ffff;
     end
   endfunction
 

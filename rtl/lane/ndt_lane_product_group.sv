@@ -24,7 +24,11 @@ module ndt_lane_product_group #(
   assign level_3[1] = majority(level_2[0], level_2[1], level_2[2]) << 1;
 
   // CARRY-PROPAGATE ADDER
-  assign result = level_3[0] + level_3[1];
+  ndt_lane_adder #(.WIDTH(WIDTH)) u_adder (
+    .a   (level_3[0]),
+    .b   (level_3[1]),
+    .sum (result)
+  );
 
   function automatic logic [WIDTH-1:0] majority(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b, input logic [WIDTH-1:0] c);
     majority = (a & b) | (a & c) | (b & c);

@@ -10,7 +10,7 @@ Figures come from the trial netlist and first placements. No level has a whole s
 
 | target | measured | run |
 |---|---|---|
-| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | placement WNS: lane -212 ps, top -220 ps (ideal clocks); front end 0 ps after routing in the flow's own report | runs/lane-base-first-place, engine-base-first-place, frontend-base-first-route |
+| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | placement WNS: lane -1.8 ps, top -220 ps (ideal clocks); front end 0 ps after routing in the flow's own report | runs/lane-base-retimed-place, engine-base-first-place, frontend-base-first-route |
 | fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | not yet measured | `signoff run` (sdc, slack, crossings) |
 | modes `func` and `shift`, full scan, clock gating | not yet measured | `signoff run` (every mode), scan shift simulation through every chain, `scripts/check_floorplan.py` (chains) |
 | uncertainty 28 ps setup, 8 ps hold | not yet measured | `signoff run` (sdc) |
