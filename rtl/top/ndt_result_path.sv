@@ -47,13 +47,28 @@ module ndt_result_path (
   logic [1:0]  fifo_read_pointer;
   logic [2:0]  fifo_count;
   logic        fifo_pop;
-  logic        output_free;
   logic        term_available;
   logic [47:0] term_out;
+  logic        send_ready;
+  logic        send_valid;
+  logic        send_first;
+  logic        send_last;
+  logic [63:0] send_data;
+  logic        send;
+  logic        port_free;
+  logic        skid_valid;
+  logic        skid_first;
+  logic        skid_last;
+  logic [63:0] skid_data;
 
   // PACKET STATE
-  assign output_free     = !res_valid | res_ready;
-  assign result_finished = res_valid & res_last & res_ready;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_finished <= 1'b0;
+    end else begin
+      result_finished <= res_valid & res_last & res_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,7 +83,7 @@ module ndt_result_path (
       if (result_finished) begin
         active <= 1'b0;
       end
-      if (output_free) begin
+      if (send_ready) begin
         header_pending <= 1'b0;
       end
     end
@@ -168,42 +183,69 @@ module ndt_result_path (
     end
   end
 
-  // OUTPUT REGISTER
+  // BEAT SELECT
   // An empty scan or map sends 28 zero terms without reading the lanes.
+  assign send_ready     = !skid_valid;
   assign term_available = active & !header_pending & (terms_sent != TERMS[4:0]) & (empty_mode | (fifo_count != 3'd0));
-  assign fifo_pop       = output_free & term_available & !empty_mode;
+  assign fifo_pop       = send_ready & term_available & !empty_mode;
   assign term_out       = empty_mode ? 48'd0 : fifo_word[fifo_read_pointer];
+  assign send_valid     = header_pending | term_available;
+  assign send_first     = header_pending;
+  assign send_last      = !header_pending & (terms_sent == 5'd27);
+  assign send_data      = header_pending ? {55'd0, empty_mode, sequence_number} : {{16{term_out[47]}}, term_out};
+  assign send           = send_ready & send_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid  <= 1'b0;
-      res_first  <= 1'b0;
-      res_last   <= 1'b0;
       terms_sent <= 5'd0;
-    end else if (output_free) begin
-      if (header_pending) begin
-        res_valid  <= 1'b1;
-        res_first  <= 1'b1;
-        res_last   <= 1'b0;
-        terms_sent <= 5'd0;
-      end else if (term_available) begin
-        res_valid  <= 1'b1;
-        res_first  <= 1'b0;
-        res_last   <= terms_sent == 5'd27;
-        terms_sent <= terms_sent + 5'd1;
-      end else begin
-        res_valid <= 1'b0;
-        res_first <= 1'b0;
-        res_last  <= 1'b0;
-      end
+    end else if (send_ready & header_pending) begin
+      terms_sent <= 5'd0;
+    end else if (send_ready & term_available) begin
+      terms_sent <= terms_sent + 5'd1;
+    end
+  end
+
+  // OUTPUT STAGE
+  // res_ready reaches only the port register and the skid flag. Everything before
+  // them sees the registered skid flag, so a beat that meets a stalled port waits
+  // in the skid entry and the port never repeats or loses a beat.
+  assign port_free = !res_valid | res_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (port_free) begin
+      skid_valid <= 1'b0;
+    end else if (send) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free & header_pending) begin
-      res_data <= {55'd0, empty_mode, sequence_number};
-    end else if (output_free & term_available) begin
-      res_data <= {{16{term_out[47]}}, term_out};
+    if (!skid_valid) begin
+      skid_first <= send_first;
+      skid_last  <= send_last;
+      skid_data  <= send_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_first <= 1'b0;
+      res_last  <= 1'b0;
+    end else if (port_free) begin
+      res_valid <= skid_valid | send;
+      res_first <= skid_valid ? skid_first : send_first & send;
+      res_last  <= skid_valid ? skid_last : send_last & send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free & skid_valid) begin
+      res_data <= skid_data;
+    end else if (port_free & send) begin
+      res_data <= send_data;
     end
   end
 
