@@ -109,8 +109,9 @@ exist yet.
        asserted, and each reset's minimum length counts the gate's latch.
      - ``+test=core_reset_stream`` (idle core reset after a full scan,
        then START with no scan), ``+test=reset_together`` (resets from a
-       random start), gate-level runs from random starts, four-state
-       Icarus run (planned)
+       random start), ``tests/four_state`` (every register starts at X,
+       no control output unknown after reset); gate-level runs from random
+       starts are planned
    * - R9
      - About 1,150 trunk wires in a 20 um corridor meet 729 tracks on M4
        (0.048 um pitch) and M6 (0.064 um). With the global router's 25%
@@ -121,8 +122,9 @@ exist yet.
        leave a lane as 16-bit beats. The trunk drops to about 730 wires,
        about 29 um, in a corridor about 38 um high.
      - ``scripts/check_floorplan.py`` (corridor height from the trunk net
-       count), top-level global route with no overflow on M4 and M6 in the
-       corridor (planned)
+       count), top-level global route after placement with no overflow on
+       any layer (run engine-base-first-place: the busiest corridor cut
+       uses 59% of M4 and 39% of M6)
    * - R10
      - With the explicit inverse (r at cycle 16, B at 19, q at 24) the lane
        takes 41 cycles, and 2 + 20 + 3 + 6 + 41 = 72 leaves no margin. It
