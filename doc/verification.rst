@@ -207,3 +207,19 @@ What is not covered
 * The order in which START and SCAN_LOAD in one write reach the core is
   free, so that test offers no scan and checks only that the stored scan
   is scored and the arm remains.
+* From a random start state before reset (Verilator's
+  ``+verilator+rand+reset+2``), the front end's ``unique case`` on its
+  one-hot stage register fires at time zero in
+  ``ndt_frontend_transform``, before reset has acted. The design behaves
+  correctly once reset has acted, but the RTL run from a random start
+  fails, and the gate-level runs, which carry no assertions, do not see it.
+* The surviving mutants listed above have no better test yet.
+* The lane's scratch replay of the cases is not part of the project. The
+  lane is tested where it stands, through the top-level runs.
+* ``LANE_MULTIPLIERS`` values other than 7 elaborate but have no slot
+  table, and nothing stops such an elaboration.
+* In the lane, the Newton error reaches the operand register of the next
+  product without a context register, and the six rotation Hessian terms
+  are added in the second product stage. Both are exact and covered by the
+  cases, but they are exceptions to the lane's registered operand-select
+  rule and need care in any schedule change.
