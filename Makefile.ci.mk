@@ -54,7 +54,7 @@ ci-early-ndt_frontend:
 	signoff run signoff/ndt_frontend.toml --early $(CI_FRONTEND_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_frontend
 
 ci-early-ndt_engine:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-synth TOP_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-netlist TOP_CORES=$(CI_CORES)
 	signoff run signoff/ndt_engine.toml --early $(CI_ENGINE_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_engine
 
 ci-floorplan-ndt_lane:

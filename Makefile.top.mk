@@ -15,7 +15,7 @@ TOP_VIEWS = $(TOP_BUILD)/views
 TOP_LANE_VIEW ?= $(TOP_VIEWS)/ndt_lane/ndt_lane.lef
 TOP_FRONTEND_VIEW ?= $(TOP_VIEWS)/ndt_frontend/ndt_frontend.lef
 
-.PHONY: top-views top-plan top-synth top-floorplan top-place-gp top-place top-cts top-grt top-route \
+.PHONY: top-views top-plan top-netlist top-synth top-floorplan top-place-gp top-place top-cts top-grt top-route \
 	top-final top-early top-clean
 
 # PARTITION VIEWS
@@ -64,6 +64,11 @@ signoff/ndt_engine.bumps.toml: flow/ndt_engine/floorplan.py $(TOP_LANE_VIEW) $(T
 top-plan: $(TOP_BUILD)/plan.tcl
 
 # STAGES
+# The netlist alone needs no partition views, so CI's early check can run
+# on a fresh build.
+top-netlist:
+	$(TOP_ORFS) $(TOP_BUILD)/1_2_yosys.v
+
 top-synth:
 	$(TOP_ORFS) synth
 
