@@ -34,7 +34,7 @@ Figures come from the trial netlist and first placements. No level has a whole s
 make ci
 ```
 
-This runs the lock and bench checks of `signoff`, the lane's flow through placement, the early constraint checks on every level, the floorplan check on the placed lane and the reference model's self-test. It takes about 20 minutes.
+This runs the lock and bench checks of `signoff`, the lane's flow through placement, the early constraint checks on every level, the floorplan check on the placed lane and the reference model's self-test. It takes about 35 minutes on eight cores, most of it in the lane's synthesis and global placement (18 minutes) and the mutants (9 minutes).
 
 ## Tools
 
