@@ -1371,9 +1371,15 @@ inside a partition and 1.5% (10.5 mV) in the top grid. The partitions carry
 their grid on M1, M2, M5 and M6, with their supply pins on M6. The top has
 M1 and M2 rails and M5 and M6 straps as the partitions do, M7 straps of
 0.544 um (a pair every 10.8 um) that join the partitions' M6 pins, and a
-mesh of 1.6 um straps on M8 (horizontal) and M9 (vertical), with a VDD and
-a VSS strap every 8 um on each. The scan-buffer macros are joined from M5 to
-their M4 pins.
+mesh of 2.0 um straps on M8 (horizontal) and M9 (vertical), with a VDD and
+a VSS strap every 6 um on M8 and every 8 um on M9. The scan-buffer macros
+are joined from M5 to their M4 pins.
+
+The drop analysis ties each supply pin rectangle of a hardened partition to
+one node at its centre. The views that the top reads therefore carry each
+M6 supply strap as pieces of 5.4 um with gaps of 0.6 um, wider than an M7
+strap, so that the partition current enters the top grid along the strap as
+it does in silicon. The partition's metal is not changed.
 
 The block is fed from a bump array with a pitch of 40 um for each rail:
 VDD bumps at (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j)

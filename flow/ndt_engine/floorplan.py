@@ -46,10 +46,10 @@ IR_PARTITION_PCT = 1.0
 IR_TOP_PCT = 1.5
 BUMP_PITCH = 40.0                 # between bumps of one rail, both directions
 BUMP_PAD = 16.0
-M9_WIDTH = 1.6
+M9_WIDTH = 2.0
 M9_PITCH = 8.0                    # one VDD and one VSS strap in each pitch
-M8_WIDTH = 1.6
-M8_PITCH = 8.0
+M8_WIDTH = 2.0
+M8_PITCH = 6.0
 M7_WIDTH = 0.544
 M7_PITCH = 10.8
 
