@@ -30,6 +30,41 @@ stage-onehot-proof:
 stage-onehot-proof-self-test:
 	$(PYTHON) tests/proofs/run_stage_onehot.py --self-test
 
+# PIN REPAIR CHECK
+# The pin-reach check of the top's pin repair stage runs on a copy of a
+# routed partition with SRAMs, once as routed, where it must pass, and once
+# with the wire over one SRAM pin removed, where it must name that pin and
+# fail. Nothing is written into the partition's build folder.
+PIN_REPAIR_TEST_DESIGN ?= ndt_lane
+PIN_REPAIR_TEST_CORES ?= 4
+PIN_REPAIR_TEST_OUT = $(CHECKS_OUT)/pin_repair
+
+# $(call pin_repair_check,FOLDER)
+pin_repair_check = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(PIN_REPAIR_TEST_DESIGN)/config.mk WORK_HOME=$(1) RESULTS_DIR=$(1) \
+	LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects NUM_CORES=$(PIN_REPAIR_TEST_CORES) \
+	RUN_SCRIPT=flow/ndt_engine/pin_repair.tcl RUN_LOG_NAME_STEM=pin_repair PIN_REPAIR_CHECK_ONLY=1 run
+
+.PHONY: pin-repair-self-test
+
+pin-repair-self-test:
+	rm -rf $(PIN_REPAIR_TEST_OUT)
+	mkdir -p $(PIN_REPAIR_TEST_OUT)/routed $(PIN_REPAIR_TEST_OUT)/opened
+	cp build/$(PIN_REPAIR_TEST_DESIGN)/5_2_route.odb $(PIN_REPAIR_TEST_OUT)/routed/5_2_route_drt.odb
+	cp build/$(PIN_REPAIR_TEST_DESIGN)/5_1_grt.sdc $(PIN_REPAIR_TEST_OUT)/routed/
+	cp build/$(PIN_REPAIR_TEST_DESIGN)/5_1_grt.sdc $(PIN_REPAIR_TEST_OUT)/opened/
+	PIN_REPAIR_TEST_INPUT=$(PIN_REPAIR_TEST_OUT)/routed/5_2_route_drt.odb \
+	PIN_REPAIR_TEST_OUTPUT=$(PIN_REPAIR_TEST_OUT)/opened/5_2_route_drt.odb \
+	PIN_REPAIR_TEST_PIN=$(PIN_REPAIR_TEST_OUT)/opened/pin.txt \
+		openroad -exit -no_init -no_splash tests/pin_repair_bad_input.tcl
+	$(call pin_repair_check,$(PIN_REPAIR_TEST_OUT)/routed)
+	grep -qx 'open pins before: 0' $(PIN_REPAIR_TEST_OUT)/routed/reports/pin_repair.rpt
+	if $(call pin_repair_check,$(PIN_REPAIR_TEST_OUT)/opened); then \
+		echo "pin-reach check passed a database with an open pin"; exit 1; \
+	fi
+	grep -F "  $$(cat $(PIN_REPAIR_TEST_OUT)/opened/pin.txt) " $(PIN_REPAIR_TEST_OUT)/opened/reports/pin_repair.rpt
+	@echo "pin-reach check passes the routed $(PIN_REPAIR_TEST_DESIGN) and fails on $$(cat $(PIN_REPAIR_TEST_OUT)/opened/pin.txt) opened"
+
 # OWN SIGN-OFF CHECKS
 # Each reads the final databases or the sign-off runs under build/signoff
 # and fails when an input is missing. The skew check reads the clock pins
@@ -73,3 +108,4 @@ own-checks-self-test:
 	$(PYTHON) tests/check_ir_split_bad_input.py
 	$(ODB_PYTHON) tests/check_floorplan_bad_input.py
 	$(PYTHON) tests/proofs/run_stage_onehot.py --self-test
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pin-repair-self-test

@@ -21,7 +21,7 @@ TOP_LANE_VIEW ?= $(TOP_VIEWS)/ndt_lane/ndt_lane.lef
 TOP_FRONTEND_VIEW ?= $(TOP_VIEWS)/ndt_frontend/ndt_frontend.lef
 
 .PHONY: FORCE top-views top-plan top-netlist top-synth top-floorplan top-place-gp top-place top-cts top-grt \
-	top-route top-final top-early top-clean handoff
+	top-detail-route top-route top-final top-early top-clean handoff
 FORCE:
 
 # PARTITION VIEWS
@@ -37,6 +37,9 @@ TOP_VIEW_CORNERS = slow typical fast
 TOP_PARTITIONS ?= ndt_lane ndt_frontend
 TOP_VIEW_LEFS = $(foreach name,$(TOP_PARTITIONS),$(TOP_VIEWS)/$(name)/$(name).lef)
 
+# The supply pins are cut in the copy before the abstract is written.
+TOP_VIEW_HOOKS = flow/ndt_engine/cut_supply_pins.tcl
+
 # The partition stage whose stamp covers ABSTRACT_SOURCE, by its leading digit
 ABSTRACT_STAGE = $(word $(firstword $(subst _, ,$(ABSTRACT_SOURCE))),synth floorplan place cts route final)
 
@@ -51,7 +54,7 @@ top_view = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 define view_rules
 $(TOP_STAMPS)/views-$(1): build/$(1)/stamps/$(ABSTRACT_STAGE) FORCE
 	+@$(STAGE_STAMP) $$@ $(TOP_VIEWS)/$(1)/$(1).lef ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
-	    ABSTRACT_SDC=$(ABSTRACT_SDC) CORNERS="$(TOP_VIEW_CORNERS)" -- $$<
+	    ABSTRACT_SDC=$(ABSTRACT_SDC) CORNERS="$(TOP_VIEW_CORNERS)" -- $$< $(TOP_VIEW_HOOKS)
 
 $(TOP_VIEWS)/$(1)/$(1).lef: $(TOP_STAMPS)/views-$(1) build/$(1)/$(ABSTRACT_SOURCE).odb
 	rm -rf $(TOP_VIEWS)/$(1)
@@ -60,6 +63,8 @@ $(TOP_VIEWS)/$(1)/$(1).lef: $(TOP_STAMPS)/views-$(1) build/$(1)/$(ABSTRACT_SOURC
 	sed '/^set_driving_cell .*get_ports {core_clk}/d' build/$(1)/$(ABSTRACT_SDC).sdc \
 		> $(TOP_VIEWS)/$(1)/$(ABSTRACT_SDC).sdc
 	if [ -f build/$(1)/$(ABSTRACT_SOURCE).spef ]; then cp build/$(1)/$(ABSTRACT_SOURCE).spef $(TOP_VIEWS)/$(1)/; fi
+	CUT_DATABASE=$(TOP_VIEWS)/$(1)/$(ABSTRACT_SOURCE).odb openroad -no_init -no_splash -exit \
+		flow/ndt_engine/cut_supply_pins.tcl > $(TOP_VIEWS)/$(1)/cut_supply_pins.log
 	$$(foreach corner,$$(TOP_VIEW_CORNERS),$$(call top_view,$(1),$$(corner)) && ) true
 endef
 
@@ -94,11 +99,12 @@ TOP_FLOORPLAN_HOOKS = $(addprefix flow/ndt_engine/,die.tcl pins.tcl post_floorpl
 TOP_PLACE_GP_HOOKS = flow/ndt_engine/scan_stitch.tcl
 TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/common/post_detail_place.tcl
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
+TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
 TOP_PARTITION_GDS = $(wildcard $(foreach name,$(TOP_PARTITIONS),build/$(name)/6_final.gds))
 
-TOP_UNSTAMPED = $(filter-out $(TOP_SYNTH_HOOKS) $(TOP_FLOORPLAN_HOOKS) $(TOP_PLACE_HOOKS) $(TOP_CTS_HOOKS) \
-	$(TOP_FINAL_HOOKS),$(wildcard flow/ndt_engine/*.tcl))
+TOP_UNSTAMPED = $(filter-out $(TOP_VIEW_HOOKS) $(TOP_SYNTH_HOOKS) $(TOP_FLOORPLAN_HOOKS) $(TOP_PLACE_HOOKS) $(TOP_CTS_HOOKS) \
+	$(TOP_PIN_REPAIR_HOOKS) $(TOP_FINAL_HOOKS),$(wildcard flow/ndt_engine/*.tcl))
 ifneq ($(TOP_UNSTAMPED),)
 $(warning $(TOP_UNSTAMPED) in no stage's stamp of the top)
 endif
@@ -143,8 +149,35 @@ $(eval $(call top_stage,place-gp,floorplan,3_3_place_gp.odb,2_floorplan.odb,$(TO
 $(eval $(call top_stage,place,floorplan,3_place.odb,2_floorplan.odb,$(TOP_PLACE_HOOKS),do-place))
 $(eval $(call top_stage,cts,place,4_cts.odb,3_place.odb,$(TOP_CTS_HOOKS),do-cts))
 $(eval $(call top_stage,grt,cts,5_1_grt.odb,4_cts.odb,,do-grt))
-$(eval $(call top_stage,route,grt,5_route.odb,5_1_grt.odb,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call top_stage,final,route,6_final.odb,5_route.odb,$(TOP_FINAL_HOOKS) $(TOP_PARTITION_GDS),do-finish do-gds))
+
+# ROUTING AND PIN REPAIR
+# The detailed router can leave a partition's or SRAM's pin without wire
+# and count no violation, so its database is kept as 5_2_route_drt.odb and
+# the repair stage checks every signal pin of a block on it, mends the open
+# ones and writes the 5_2_route.odb that fill reads. Each output is removed
+# first and must exist afterwards, so a run that stops early never passes.
+$(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
+	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_2_route_drt.odb -- $< $(TOP_SETTINGS)
+
+$(TOP_BUILD)/5_2_route_drt.odb: $(TOP_STAMPS)/route $(TOP_BUILD)/5_1_grt.odb
+	rm -f $@ $(TOP_BUILD)/5_2_route.odb
+	$(TOP_ORFS) do-5_2_route
+	mv $(TOP_BUILD)/5_2_route.odb $@
+
+# The stamp is taken against the repair's report, which only this stage
+# writes, so a 5_route.odb that was routed before the stage existed is never
+# adopted as repaired.
+$(TOP_STAMPS)/pin-repair: $(TOP_STAMPS)/route FORCE
+	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/reports/pin_repair.rpt -- $< $(TOP_PIN_REPAIR_HOOKS) $(TOP_SETTINGS)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/pin-repair $(TOP_BUILD)/5_2_route_drt.odb
+	rm -f $(TOP_BUILD)/reports/pin_repair.rpt $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_fillcell.odb $@
+	$(TOP_ORFS) RUN_SCRIPT=flow/ndt_engine/pin_repair.tcl RUN_LOG_NAME_STEM=5_2_pin_repair run
+	test -f $(TOP_BUILD)/5_2_route.odb
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $@
+
+$(eval $(call top_stage,final,pin-repair,6_final.odb,5_route.odb,$(TOP_FINAL_HOOKS) $(TOP_PARTITION_GDS),do-finish do-gds))
 
 top-netlist: $(TOP_BUILD)/1_2_yosys.v
 top-synth: $(TOP_BUILD)/1_synth.odb
@@ -153,6 +186,7 @@ top-place-gp: $(TOP_BUILD)/3_3_place_gp.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-detail-route: $(TOP_BUILD)/5_2_route_drt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
