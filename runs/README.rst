@@ -107,3 +107,19 @@ the global router's total, and area is the placed standard-cell area.
      - not run
      - 0 open pins on the repaired copy
      - not measured
+   * - `partitions-frozen-rebuild <partitions-frozen-rebuild.rst>`_
+     - GDS of both partitions from an empty build folder, lane SIGNOFF OPEN, front end SIGNOFF PASS
+     - lane -48.2, front end +163.6
+     - lane -1,324, front end 0
+     - lane +10.8, front end +12.0
+     - 0
+     - 0
+     - the same as lane-base-full-pass and frontend-frozen-full-pass
+   * - `engine-base-second-pass <engine-base-second-pass.rst>`_
+     - GDS, sign-off run
+     - -26.9
+     - -49.5
+     - +7.8
+     - 0
+     - 0
+     - 111,220 (partitions included)
