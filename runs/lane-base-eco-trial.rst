@@ -77,3 +77,31 @@ ECO's incremental global route does not. That is the next thing to try. Until
 its routes pass the deck, the ECO stage is off (``PARTITION_ECO = 0``) and
 copies the filled database as the stock flow does. The lane's databases of
 run lane-base-full-pass stay in use, and its sign-off record is unchanged.
+
+Cause of the bare stacked vias
+------------------------------
+
+A later trial on a copy of the front end's final database, at four threads,
+ran the ECO stage twice side by side: once as in the repository, and once
+with ``pin_access`` before the incremental global route. The repair
+inserted one buffer in both, so the whole block was routed again. Both
+routes converged (6,087, 662, 406, 2, 0 and 5,748, 559, 465, 14, 0
+violations, 43 minutes each), and pin access changed nothing but the new
+buffer's access points.
+
+The fault lies after the router. A point where V1 and V2 stack on one net
+needs the router's M2 patch to meet the enclosure rule. The stock database
+has 25,058 such points, each with its patch. OpenRCX rewrites every wire
+when it extracts, and the rewrite drops all 45,572 patches. The ECO route
+wrote ``5_route.odb`` after its extraction for the timing report, so every
+stacked via went out bare (25,151 in the unchanged stage, none in its router
+output written before the extraction). The stock database, extracted and
+written again by hand, shows the same 25,058 bare points.
+
+``eco_route.tcl`` now writes ``5_route.odb`` before it extracts, and
+``eco.tcl`` passes the routed database on unchanged when the repair changes
+no cell, since its own extraction has already dropped the patches. Neither
+change has been routed and run through the deck yet, so the ECO stage stays
+off. The trial also logged "EST-0027 no estimated parasitics. Using wire
+load models" in the repair, so the repair of the nets that it changes may
+not be timed against extracted wires; that is not yet looked into.

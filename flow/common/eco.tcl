@@ -100,8 +100,12 @@ foreach inst [lrange $changed 0 19] {
 }
 global_route -end_incremental
 
-# The router runs in a session of its own, as in the stock flow. Run in this
-# session after the repair, it stacked V1 on V2 at 9,700 pins of the front
-# end, against the M2 enclosure rule of the sign-off deck.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# The router runs in a session of its own, as in the stock flow. The
+# extraction above dropped the router's M2 patches from the kept wires, so
+# an unchanged block passes on its routed database as it was read.
+if { [llength $changed] > 0 } {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+} else {
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+}
 

@@ -38,6 +38,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction, because OpenRCX rewrites
+# every wire and drops the router's M2 patches at stacked V1 and V2 vias.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 # TIMING AFTER THE ECO
 set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
@@ -54,5 +58,3 @@ puts "eco after: setup [format %.1f [sta::worst_slack -max]] ps,\
   slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
