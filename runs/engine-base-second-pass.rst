@@ -110,3 +110,85 @@ own single mode. Its SPEF names the tap nets with escaped brackets that the
 report does not match ("net clktap_u_scan_buffer/g_bank\[2\]... not found"),
 so those nets go without parasitics there. Sign-off reads them (parasitics
 passes) and times the same hold path at +7.8 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/ndt_engine.toml -j 8 --record`` on the final layout
+took 90 minutes, with DRC the last check to end::
+
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row ndt_engine:routing: remove the row
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row ndt_engine:ir: remove the row
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row ndt_engine:lvs: remove the row
+    PASS  drc          3 of 3 items passed
+    OPEN  slack        setup/func/SS: -0.02689 ns, u_scan_buffer/read_select[1] to
+                       u_frontend/sbuf_rd_data[5]; 4 of 9191 endpoints miss, by 0.04946 ns in all
+    OPEN  electrical   slew/func/SS: 35 pins over; worst u_pair_corridor/_2347_/B2 0.4294 ns
+    OPEN  clocks       port_skew/func/SS/core_clk: 0.071919 ns (at most 0.04705),
+                       460 of 1099 port registers over; slew/func/TT: 95.765 ps (at most 60)
+    OPEN  levels       ndt_lane: build/signoff/ndt_lane/report.json says OPEN
+    SIGNOFF FAIL ndt_engine (not signed off): 20 passed; failed: gatesim, routing, ir, lvs,
+          parasitics; open: slack, clocks, electrical, levels
+
+The five failed checks failed only on their pending rows, which nothing
+failed under any more, and the rows are removed. The front end's item of
+``levels`` was judged while the front end's own run had just emptied its
+folder; ``--only levels`` afterwards passes it and leaves only the lane
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - engine-base-full-pass
+     - this run
+   * - open signal nets
+     - 26
+     - 0
+   * - static drop, VDD and VSS
+     - 3.42% and 3.45%
+     - 0.78% and 0.78% (5.46 and 5.49 mV)
+   * - setup WNS at SS
+     - -6.8 ps, 1 endpoint
+     - -26.9 ps, 4 endpoints
+   * - hold WNS at FF
+     - -22.8 ps, 34 endpoints
+     - +7.8 ps
+   * - slew misses at SS
+     - 51, worst 454 ps
+     - 35, worst 429 ps
+   * - port-register skew at SS
+     - 83 ps, 316 registers over
+     - 71.9 ps, 460 registers over
+   * - gate-level runs
+     - 0 of 20
+     - 20 of 20
+
+The worst drop now lies at top cells on the east side of lane 3
+(``wire11981`` at 334.9, 127.7 um), no longer at the lanes' pins. The
+setup misses end at the front end's ``sbuf_rd_data`` pins, whose clock
+arrives over a 280 ps slew from its tap, one of the long tap wires above.
+
+Own checks after the run
+------------------------
+
+* ``make flat-timing`` (four threads): func setup -50.2 ps at SS on 782
+  endpoints, all inside the lanes as in the lane's own run, and hold -0.5 ps
+  at FF on one endpoint inside lane 2; shift passes at every corner.
+* ``make clock-skew``: lanes 2 and 0 sit 84.5 and 77.9 ps after the top's
+  mean at SS, against 47.1 ps; lanes 1 and 3 and the front end pass.
+* ``make ir-split``: the top grid takes 0.17 to 0.24% at the lanes' pins;
+  only the lane's own VSS grid (1.08%) misses.
+* ``make slvt-share``: 10.9% of the top's cells, 9.6% of the engine.
+* ``make floorplan-final-ndt_engine``: passes but for the corridor count
+  (1,216 nets against 763 trunk wires, pending as before).
+* ``make scan-shift-ndt_engine``: 25 chains and 33,114 flops, no wrong bit.
+* ``make four-state``: four runs, every control output known.
+
+Next for the top: choose the clock taps against arrivals from routed wires
+(a global route inside the tap step, or wire resistance calibrated on this
+run), build it from the final partition views as ``make signoff`` does, and
+buffer the corridor's long pair-bus nets.
