@@ -477,6 +477,11 @@ bad one, and fails itself otherwise.
    * - ``tests/proofs/run_stage_onehot.py --self-test``
      - the control with ``READ_SPACING`` 3, a read every four cycles (the
        clean control must be proved first)
+   * - ``make pin-repair-self-test``
+     - a copy of the routed lane with the wire over one SRAM output pin
+       removed (the pin-reach check of the top's pin-repair stage must name
+       that pin and fail, and pass the unchanged copy). It needs the lane's
+       routed database.
 
 The checks that read a layout ran on the final databases and sign-off runs
 of the full pass of every level. Their misses are listed in
