@@ -34,7 +34,7 @@ Figures come from the whole passes of every level (runs lane-base-full-pass, rep
 make ci
 ```
 
-This runs the lock and bench checks of `signoff`, the lane's flow through placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test and the proof of the front end's operand selects. A fresh clone took 45 minutes with `CI_CORES=4` (2,669 s), most of it in the lane's synthesis and global placement (20 minutes) and the bench with its mutants (15 minutes).
+This runs the lock and bench checks of `signoff`, the lane's flow through placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test and the proof of the front end's operand selects. A fresh clone took 26 minutes with `CI_CORES=8` (1,587 s) and 45 minutes with `CI_CORES=4` (2,669 s), most of it in the lane's synthesis and global placement (20 minutes) and the bench with its mutants (15 minutes).
 
 ## Build
 
