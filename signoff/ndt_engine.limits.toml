@@ -69,3 +69,7 @@ min = 280
 [[goal]]
 figure = "bench_pair_latency_cycles"
 max = 72
+
+[[goal]]
+figure = "die_area_um2"
+max = 180000

@@ -26,6 +26,7 @@ Figures come from the whole passes of every level (runs lane-base-full-pass, rep
 | latency at most 72 cycles from scan buffer read to the first pair's terms | 65 cycles, the same in every lane | testbench `+test=single_pair` |
 | throughput at least 280 pairs per 1,000 cycles | 305.5 | testbench `+test=workload` |
 | about 132,000 placed cells (top 10,000, front end 18,000, lanes 4 x 26,000) | placed: lane 66,332, front end 28,910; synthesis of the top 12,217; about 310,000 in all | lane-base-full-pass, frontend-frozen-full-pass |
+| die area at most 180,000 um2 (the outline that the specified utilization gives) | 174,033 um2 (463.1 x 375.8 um) | engine-base-second-pass |
 | 44 macros: 4 `fakeram7_256x256`, and in each lane 2 `fakeram7_256x32` and 8 `fakeram_256x64` | as planned | `signoff run` (macros), `scripts/check_floorplan.py` (macros) |
 
 ## Test
