@@ -23,8 +23,17 @@ The RTL of every level is frozen at commit 411e9b9, the change of the front
 end's operand selects. After it, an RTL change needs a reason from a
 sign-off or own-check report, a design review finding or a failing test,
 and its commit names that reason. Timing misses that the layout can still
-mend, such as the lane's accumulator paths with their clock skew, are
-closed in the flow and by ECO on the routed database, not in the RTL.
+mend are closed in the flow and by ECO on the routed database.
+
+One change was made after the freeze. In run lane-base-full-pass the
+lane's sign-off missed setup by 48.2 ps on 133 endpoints. The paths ran
+from a multiplier's carry-save pair through the merge of a Hessian rotation
+sum and a 49-bit carry-propagate adder into the sum, and from the slot
+select of the lookup through the pair sums into the operand registers.
+Both are logic depth, which repair can only trim. The six rotation sums
+are now kept in carry-save form, and each pair slot forms its own sums
+(see `Frames and stages`_ and `Lookup and latency`_). Neither change moves
+a result by a cycle or changes a bit of it.
 
 Block structure
 ---------------
@@ -1602,7 +1611,13 @@ adds the last term before t38 without them.
 * The six Hessian rotation terms are added in the second product stage of
   their G group. The stage adds twice the term's sum to the difference and
   writes bits 48:1 of the total into the sum, which is the sum plus
-  ``asr(G, 1)`` modulo 2\ :sup:`48`.
+  ``asr(G, 1)`` modulo 2\ :sup:`48`. These six sums are held in carry-save
+  form, as two 48-bit halves. The merge feeds both halves into the group's
+  carry-save levels and writes back bits 48:1 of the level's two outputs,
+  so no carry-propagate adder lies on the path. Bit 0 of the carry output
+  is always 0, so the halves add up to exactly the sum above. The sum read
+  adds the halves one beat at a time, keeping the carry between the beats
+  of a term.
 
 Every other term is added in the cycle after its value is written. A pair
 whose det is not positive adds nothing, because the flag from t9 travels
@@ -1638,7 +1653,11 @@ Lookup and latency
 ~~~~~~~~~~~~~~~~~~
 
 The lookup takes one request a cycle while one of two pair slots is free. A
-pair request takes a slot when it leaves the request buffer. A miss frees the
+pair request takes a slot when it leaves the request buffer. A slot keeps
+the request and the map record as read, and forms its own saturated pair
+sums (difference and covariance sum) from them, so the map read data meets
+only the key compare and the slot select is the last step before the
+arithmetic. A miss frees the
 slot in cycle 3 (bucket not valid) or cycle 5 (record not valid or another
 key), and a hit keeps it until the pair starts at frame 0. Map writes and
 the configuration request leave the buffer only while no pair is in the

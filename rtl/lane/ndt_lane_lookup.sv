@@ -63,6 +63,8 @@ module ndt_lane_lookup (
   logic [215:0] slot_request [2];
   logic [38:0]  slot_key [2];
   logic [161:0] slot_record [2];
+  logic [53:0]  slot_difference [2];
+  logic [107:0] slot_covariance_sum [2];
 
   // VOXEL KEY
   for (genvar axis = 0; axis < 3; axis++) begin : g_key
@@ -197,22 +199,27 @@ module ndt_lane_lookup (
   end
 
   // PAIR OUTPUT
-  // The record is kept as read, and the sums are formed on the way out of the
-  // slot, so the map read data only meets the key compare.
-  for (genvar axis = 0; axis < 3; axis++) begin : g_difference
-    logic signed [18:0] wide;
+  // The record is kept as read, so the map read data only meets the key
+  // compare. Each slot forms its own sums from its registers, and the slot
+  // select comes last, because its wide fan-out is late.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot_sum
+    for (genvar axis = 0; axis < 3; axis++) begin : g_difference
+      logic signed [18:0] wide;
 
-    assign wide = 19'(signed'(slot_request[take_slot][18*axis+17:18*axis])) - 19'(signed'(slot_record[take_slot][18*axis+17:18*axis]));
-    assign pair_difference[18*axis+17:18*axis] = saturate(wide);
+      assign wide = 19'(signed'(slot_request[slot][18*axis+17:18*axis])) - 19'(signed'(slot_record[slot][18*axis+17:18*axis]));
+      assign slot_difference[slot][18*axis+17:18*axis] = saturate(wide);
+    end
+
+    for (genvar entry = 0; entry < 6; entry++) begin : g_covariance_sum
+      logic signed [18:0] wide;
+
+      assign wide = 19'(signed'(slot_request[slot][54+18*entry+17:54+18*entry])) + 19'(signed'(slot_record[slot][54+18*entry+17:54+18*entry]));
+      assign slot_covariance_sum[slot][18*entry+17:18*entry] = saturate(wide);
+    end
   end
 
-  for (genvar entry = 0; entry < 6; entry++) begin : g_covariance_sum
-    logic signed [18:0] wide;
-
-    assign wide = 19'(signed'(slot_request[take_slot][54+18*entry+17:54+18*entry])) + 19'(signed'(slot_record[take_slot][54+18*entry+17:54+18*entry]));
-    assign pair_covariance_sum[18*entry+17:18*entry] = saturate(wide);
-  end
-
+  assign pair_difference = slot_difference[take_slot];
+  assign pair_covariance_sum = slot_covariance_sum[take_slot];
   assign pair_covariance = slot_request[take_slot][161:54];
   assign pair_rotated_mean = slot_request[take_slot][215:162];
 
