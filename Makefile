@@ -9,6 +9,7 @@ include Makefile.partitions.mk
 include Makefile.top.mk
 include Makefile.ci.mk
 include Makefile.checks.mk
+include Makefile.revb.mk
 
 # MODEL AND GENERATED SOURCES
 model:
@@ -24,12 +25,15 @@ bench:
 	signoff run signoff/ndt_engine.toml --only lock,design,bench --out build/signoff/bench
 
 # SIGN-OFF
-# Every level is built to GDS, the partitions first, and the top reads views
-# of the partitions' final databases. Then each level's sign-off run and the
-# project's own checks follow. A failed build skips the runs that need it,
-# while a failed run or check stops nothing, and the target fails at the end
-# with a summary in build/signoff/summary.txt. A phony check without a
-# recipe would pass silently, so it counts as failed.
+# Every level is built to GDS, and the top of each revision reads views of
+# the partitions' final databases. The two partitions are built side by
+# side, and their sign-off runs go on while the tops are built. The top's
+# run waits for them, since it reads their reports, and revision B's top is
+# built beside the base's run. The project's own checks follow. A failed
+# build skips the runs that need it, while a failed run or check stops
+# nothing, and the target fails at the end with a summary in
+# build/signoff/summary.txt. A phony check without a recipe would pass
+# silently, so it counts as failed.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
@@ -49,29 +53,39 @@ $(addprefix signoff-run-,$(SIGNOFF_PARTITIONS) ndt_engine): signoff-run-%:
 
 signoff:
 	@mkdir -p build/signoff; : > $(SIGNOFF_SUMMARY); \
-	failed=0; broken=""; \
 	step() { \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) "$$@"; then verdict=passed; \
-		else verdict=failed; failed=$$((failed + 1)); fi; \
+		else verdict=failed; fi; \
 		echo "$$1 $$verdict after $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_SUMMARY); \
 		[ $$verdict = passed ]; \
 	}; \
-	skip() { failed=$$((failed + 1)); echo "$$1 not run, $$2" >> $(SIGNOFF_SUMMARY); }; \
+	skip() { echo "$$1 not run, $$2" >> $(SIGNOFF_SUMMARY); }; \
+	built() { grep -q "^signoff-build-$$1 passed" $(SIGNOFF_SUMMARY); }; \
+	step signoff-build-ndt_lane & lane_build=$$!; \
+	step signoff-build-ndt_frontend & frontend_build=$$!; \
+	wait $$lane_build $$frontend_build; \
+	runs=""; \
 	for level in $(SIGNOFF_PARTITIONS); do \
-		step signoff-build-$$level || broken="$$broken $$level"; \
+		if built $$level; then step signoff-run-$$level & runs="$$runs $$!"; \
+		else skip signoff-run-$$level "its build failed"; fi; \
 	done; \
-	if [ -z "$$broken" ]; then \
-		step signoff-build-ndt_engine ABSTRACT_SOURCE=6_final || broken="$$broken ndt_engine"; \
+	if built ndt_lane && built ndt_frontend; then \
+		step signoff-build-ndt_engine; \
 	else \
-		skip signoff-build-ndt_engine "a partition failed to build"; broken="$$broken ndt_engine"; \
+		skip signoff-build-ndt_engine "a partition failed to build"; \
 	fi; \
-	for level in $(SIGNOFF_PARTITIONS) ndt_engine; do \
-		case " $$broken " in \
-		*" $$level "*) skip signoff-run-$$level "its build failed";; \
-		*) step signoff-run-$$level;; \
-		esac; \
-	done; \
+	wait $$runs; \
+	if built ndt_engine; then \
+		step signoff-run-ndt_engine & top_run=$$!; \
+		step signoff-build-ndt_engine_revb && step signoff-run-ndt_engine_revb; \
+		built ndt_engine_revb || skip signoff-run-ndt_engine_revb "its build failed"; \
+		wait $$top_run; \
+	else \
+		skip signoff-build-ndt_engine_revb "the base top failed to build"; \
+		skip signoff-run-ndt_engine "its build failed"; \
+		skip signoff-run-ndt_engine_revb "its build failed"; \
+	fi; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) -n --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check 2>&1 | grep -q 'Nothing to be done'; then \
 			skip $$check "it has no recipe"; \
@@ -79,6 +93,7 @@ signoff:
 			step $$check; \
 		fi; \
 	done; \
+	failed=$$(grep -c -v ' passed after ' $(SIGNOFF_SUMMARY)); \
 	echo "$$failed failed" >> $(SIGNOFF_SUMMARY); \
 	cat $(SIGNOFF_SUMMARY); \
 	[ $$failed -eq 0 ]

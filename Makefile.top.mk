@@ -30,8 +30,11 @@ FORCE:
 # names. Each Liberty file is written in a session of its own, because with
 # several corners loaded the fast view gets the slow clock-to-output. The
 # copy of the SDC loses the clock's driving cell, which write_timing_model
-# would otherwise count into every arc.
-ABSTRACT_SOURCE ?= 4_cts
+# would otherwise count into every arc. The top is built from the final
+# databases. Views of 4_cts let it start before the partitions are routed,
+# but their clock latency runs about 40 ps over the routed block's, so a top
+# balanced to them misses hold on the final views.
+ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_SDC ?= $(ABSTRACT_SOURCE)
 TOP_VIEW_CORNERS = slow typical fast
 TOP_PARTITIONS ?= ndt_lane ndt_frontend
@@ -97,7 +100,7 @@ TOP_SYNTH_HOOKS = flow/ndt_engine/blackboxes.tcl
 TOP_FLOORPLAN_HOOKS = $(addprefix flow/ndt_engine/,die.tcl pins.tcl post_floorplan.tcl scan_replace.tcl regions.tcl \
 	macros.tcl pdn.tcl feed_points.tcl)
 TOP_PLACE_GP_HOOKS = flow/ndt_engine/scan_stitch.tcl
-TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/common/post_detail_place.tcl
+TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/ndt_engine/corridor_repeaters.tcl flow/common/post_detail_place.tcl
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
@@ -196,14 +199,16 @@ top-early: top-place-gp
 		-j $(TOP_CORES) --out build/signoff/ndt_engine.early
 
 # HAND-OFF
-# Chip integration receives the top's layout, abstract, Liberty for each
-# corner, netlist, parasitics for each corner and SDC for each mode. As for
-# the partitions' views, each Liberty file is written in a session of its
-# own from the flow's SDC without the clocks' driving cells. The SDC of a
-# mode is written by the timer from the committed constraints, so it stands
-# alone. ASAP7 has one set of extraction rules, so the flow's one SPEF
-# serves every corner.
-HANDOFF ?= build/handoff
+# Chip integration receives each revision's layout, abstract, Liberty for
+# each corner, netlist, parasitics for each corner and SDC for each mode,
+# the base's in build/handoff/base and revision B's in build/handoff/revb
+# (Makefile.revb.mk). As for the partitions' views, each Liberty file is
+# written in a session of its own from the flow's SDC without the clocks'
+# driving cells. The SDC of a mode is written by the timer from the
+# committed constraints, so it stands alone. ASAP7 has one set of
+# extraction rules, so the flow's one SPEF serves every corner.
+HANDOFF_ROOT ?= build/handoff
+HANDOFF ?= $(HANDOFF_ROOT)/base
 HANDOFF_DESIGN ?= ndt_engine
 HANDOFF_BUILD ?= $(TOP_BUILD)
 HANDOFF_SOURCE ?= 6_final
@@ -211,6 +216,7 @@ HANDOFF_SDC ?= $(HANDOFF_SOURCE)
 HANDOFF_CLOCKS ?= core_clk fabric_clk
 HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_PARTITION_NETLISTS ?= build/ndt_lane/6_final.v build/ndt_frontend/6_final.v
 HANDOFF_TYPICAL_LIBS ?= $$(TC_NLDM_LIB_FILES) $$(SCAN_BUFFER_LIB) \
 	$$(LANE_VIEWS)/ndt_lane_typical.lib $$(FRONTEND_VIEWS)/ndt_frontend_typical.lib
 # The database is named by its absolute path, which no rule builds, so the
@@ -224,7 +230,13 @@ HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(HANDOFF_WORK)/reports OBJECTS_DIR=$(HANDOFF_WORK)/objects \
 	NUM_CORES=$(TOP_CORES)
 
-handoff: $(HANDOFF)/$(HANDOFF_DESIGN).gds $(HANDOFF)/$(HANDOFF_DESIGN).lef $(HANDOFF)/$(HANDOFF_DESIGN).v \
+.PHONY: handoff-base handoff-files
+
+handoff: handoff-base
+
+handoff-base: handoff-files
+
+handoff-files: $(HANDOFF)/$(HANDOFF_DESIGN).gds $(HANDOFF)/$(HANDOFF_DESIGN).lef $(HANDOFF)/$(HANDOFF_DESIGN).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_DESIGN)_$(corner).lib $(HANDOFF)/$(HANDOFF_DESIGN)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(HANDOFF_DESIGN)_$(mode).sdc)
 
@@ -241,7 +253,7 @@ $(HANDOFF_WORK)/$(HANDOFF_SOURCE).odb: $(HANDOFF_DATABASE)
 
 $(HANDOFF_WORK)/$(HANDOFF_DESIGN).lef: $(HANDOFF_WORK)/$(HANDOFF_SOURCE).odb
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ORFS) ABSTRACT_SOURCE=$(HANDOFF_SOURCE) CORNERS=$(corner) \
-		TYPICAL_LIB_FILES='$(HANDOFF_TYPICAL_LIBS)' do-generate_abstract && ) true
+		TYPICAL_LIB_FILES='$(HANDOFF_TYPICAL_LIBS)' do-generate_abstract && test -s $(HANDOFF_WORK)/$(HANDOFF_DESIGN)_$(corner).lib && ) true
 	test -s $@
 
 $(HANDOFF)/$(HANDOFF_DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_DESIGN)_$(corner).lib): \
@@ -257,15 +269,21 @@ $(HANDOFF)/$(HANDOFF_DESIGN)_%.spef: $(HANDOFF_DATABASE)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_BUILD)/$(HANDOFF_SOURCE).spef $@
 
-$(HANDOFF)/$(HANDOFF_DESIGN).v: $(HANDOFF_WORK)/$(HANDOFF_SOURCE).odb scripts/write_handoff.tcl
+# The partitions are cells of the top's netlist, so their own final
+# netlists follow it in the same file, which then stands alone for LVS and
+# gate-level simulation. Both revisions carry the same partition netlists.
+$(HANDOFF)/$(HANDOFF_DESIGN).v: $(HANDOFF_WORK)/$(HANDOFF_SOURCE).odb scripts/write_handoff.tcl $(HANDOFF_PARTITION_NETLISTS)
 	mkdir -p $(HANDOFF)
+	rm -f $@ $(HANDOFF_WORK)/$(HANDOFF_DESIGN).v
 	$(HANDOFF_ORFS) RUN_SCRIPT=scripts/write_handoff.tcl RUN_LOG_NAME_STEM=netlist \
-		HANDOFF_ODB=$(HANDOFF_SOURCE).odb HANDOFF_NETLIST=$(abspath $@) run
-	test -s $@
+		HANDOFF_ODB=$(HANDOFF_SOURCE).odb HANDOFF_NETLIST=$(abspath $(HANDOFF_WORK)/$(HANDOFF_DESIGN).v) run
+	test -s $(HANDOFF_WORK)/$(HANDOFF_DESIGN).v
+	cat $(HANDOFF_WORK)/$(HANDOFF_DESIGN).v $(HANDOFF_PARTITION_NETLISTS) > $@
 
 $(HANDOFF)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_WORK)/$(HANDOFF_SOURCE).odb constraints/$(HANDOFF_DESIGN).sdc \
 		scripts/write_handoff.tcl
 	mkdir -p $(HANDOFF)
+	rm -f $@
 	$(HANDOFF_ORFS) RUN_SCRIPT=scripts/write_handoff.tcl RUN_LOG_NAME_STEM=sdc_$* \
 		HANDOFF_ODB=$(HANDOFF_SOURCE).odb HANDOFF_MODE=$* HANDOFF_CONSTRAINTS=constraints/$(HANDOFF_DESIGN).sdc \
 		HANDOFF_MODE_SDC=$(abspath $@) run

@@ -1,0 +1,95 @@
+# REVISION B
+# Revision B gives the east strip to the voxelizer. It is an ECO of the
+# base top: the top's flow runs again from the base's netlist with
+# TOP_REVISION=B in a build folder of its own, on the partition views that
+# the base read. The partitions and their views are never built from here.
+REVB_BUILD ?= build/ndt_engine_revb
+REVB_BASE ?= build/ndt_engine
+REVB_CORES ?= $(TOP_CORES)
+REVB_PARTITIONS = ndt_lane ndt_frontend
+REVB_VIEWS = $(REVB_BASE)/views
+REVB_STAGES = plan synth floorplan place-gp place cts grt detail-route route final
+
+# TOP_PARTITIONS is emptied, so the top's view rules do not exist in this
+# flow and nothing in it can write the base's views. The netlist is the
+# base's, and -o keeps Yosys from making it again when the RTL is newer.
+REVB_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(REVB_BUILD)/1_2_yosys.v \
+	TOP_REVISION=B TOP_BUILD=$(REVB_BUILD) TOP_CORES=$(REVB_CORES) TOP_PARTITIONS= \
+	TOP_VIEWS=$(REVB_VIEWS) LANE_VIEWS=$(REVB_VIEWS)/ndt_lane FRONTEND_VIEWS=$(REVB_VIEWS)/ndt_frontend
+
+.PHONY: revb-import revb-bumps $(addprefix revb-,$(REVB_STAGES)) revb-clean
+
+# BASE NETLIST
+# A file is copied only when it differs, which keeps later stages current.
+REVB_IMPORTS = 1_2_yosys.v 1_2_yosys.sdc
+
+revb-import:
+	mkdir -p $(REVB_BUILD)
+	for file in $(REVB_IMPORTS); do \
+		test -f $(REVB_BASE)/$$file || { echo "revb-import: no $(REVB_BASE)/$$file"; exit 1; }; \
+		cmp -s $(REVB_BASE)/$$file $(REVB_BUILD)/$$file || cp -p $(REVB_BASE)/$$file $(REVB_BUILD)/$$file || exit 1; \
+	done
+
+$(addprefix revb-,$(REVB_STAGES)): revb-%: revb-import
+	+$(REVB_FLOW) top-$*
+
+revb-bumps:
+	+$(REVB_FLOW) signoff/ndt_engine_revb.bumps.toml
+
+# RULES INSIDE THE REVISION B FLOW
+# The base's view stamps stand in the plan and synthesis stamps for the
+# view stamps that the emptied TOP_PARTITIONS leaves out. The partitions'
+# layouts are merged in the final stage, whose stamp no longer lists them.
+ifeq ($(TOP_BUILD),$(REVB_BUILD))
+$(TOP_STAMPS)/plan $(TOP_STAMPS)/synth: $(foreach name,$(REVB_PARTITIONS),$(REVB_BASE)/stamps/views-$(name))
+
+$(TOP_BUILD)/6_final.odb: $(foreach name,$(REVB_PARTITIONS),build/$(name)/6_final.gds)
+
+# Sign-off feeds the grid from the bumps over the narrower die.
+signoff/ndt_engine_revb.bumps.toml: $(TOP_STAMPS)/plan $(TOP_LANE_VIEW) $(TOP_FRONTEND_VIEW)
+	$(PYTHON) flow/ndt_engine/floorplan.py --lane $(TOP_LANE_VIEW) --frontend $(TOP_FRONTEND_VIEW) \
+		--revision B --bumps $@ >/dev/null
+endif
+
+# SIGN-OFF
+.PHONY: signoff-build-ndt_engine_revb signoff-run-ndt_engine_revb signoff-revb
+
+signoff-build-ndt_engine_revb: revb-import
+	+$(REVB_FLOW) top-final signoff/ndt_engine_revb.bumps.toml
+
+signoff-run-ndt_engine_revb:
+	$(SIGNOFF) run signoff/ndt_engine_revb.toml -j $(SIGNOFF_CORES) --out build/signoff/ndt_engine_revb $(SIGNOFF_FLAGS)
+
+signoff-revb: signoff-build-ndt_engine_revb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-run-ndt_engine_revb
+
+# OWN CHECKS
+# The revision check compares both final layouts, and the partition files
+# with the hashes that the base's sign-off runs and that of revision B
+# recorded, so it runs after them.
+.PHONY: revision-b floorplan-final-ndt_engine_revb revision-b-self-test
+
+revision-b:
+	$(ODB_PYTHON) scripts/check_revision_b.py --base $(REVB_BASE)/6_final.odb --revision-b $(REVB_BUILD)/6_final.odb \
+		--base-gds $(REVB_BASE)/6_final.gds --revision-b-gds $(REVB_BUILD)/6_final.gds \
+		--record build/signoff/ndt_engine/report.json --record build/signoff/ndt_lane/report.json \
+		--record build/signoff/ndt_frontend/report.json --revision-b-record build/signoff/ndt_engine_revb/report.json
+
+floorplan-final-ndt_engine_revb:
+	$(ODB_PYTHON) scripts/check_floorplan.py ndt_engine $(REVB_BUILD)/6_final.odb --final --revision B
+
+revision-b-self-test:
+	$(ODB_PYTHON) tests/check_revision_b_bad_input.py
+
+OWN_CHECKS += revision-b floorplan-final-ndt_engine_revb
+
+# HAND-OFF
+.PHONY: handoff-revb
+
+handoff: handoff-revb
+
+handoff-revb:
+	+$(REVB_FLOW) handoff-files HANDOFF=$(HANDOFF_ROOT)/revb HANDOFF_BUILD=$(REVB_BUILD)
+
+revb-clean:
+	rm -rf $(REVB_BUILD)

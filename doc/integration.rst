@@ -1,0 +1,411 @@
+NDT scan-matching engine: integration
+=====================================
+
+The engine is delivered as one hard block, ``ndt_engine``, in two
+revisions with the same ports, logic and partitions. The base is the block
+as planned. Revision B gives a strip on the east side of the die to the
+voxelizer and is otherwise the base. This note gives what chip integration
+needs to place, power and time the block in either revision.
+
+Figures of the base come from run engine-base-second-pass, the latest
+routed top, unless another run is named. That top is not signed off, and
+``make signoff`` will place and route it again on the partitions' final
+views, so its figures will be replaced by that run's. Revision B has been
+taken through its floorplan only. Where a figure of revision B is not
+given, it has not been measured.
+
+Hand-off
+--------
+
+``make handoff`` writes each revision's views from its final database, the
+base's into ``build/handoff/base`` and revision B's into
+``build/handoff/revb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``ndt_engine.gds``
+     - layout with both partitions merged. The SRAM cells are empty,
+       because the kit has no layout for them.
+   * - ``ndt_engine.lef``
+     - abstract: outline, signal pins, the supply grid as ``VDD`` and
+       ``VSS`` pins, and obstructions over M1 to M9
+   * - ``ndt_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT and FF
+   * - ``ndt_engine.v``
+     - netlist of the top, followed by the final netlists of ``ndt_lane``
+       and ``ndt_frontend``, so that it stands alone
+   * - ``ndt_engine_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the top's nets. ASAP7 has one set of extraction
+       rules, so the three files are the same.
+   * - ``ndt_engine_func.sdc``, ``ndt_engine_shift.sdc``
+     - constraints of each mode, written by the timer on the layout
+
+The partitions and their netlists are the same in both revisions. The
+views of revision B have not been written yet.
+
+Outline and keep-out
+--------------------
+
+The die is a rectangle with its origin at the lower left corner. The core
+lies 1.08 um inside it on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - revision B
+   * - die (um)
+     - 463.050 x 375.840
+     - 435.240 x 375.840
+   * - area (um2)
+     - 174,033
+     - 163,581
+   * - aspect ratio
+     - 1.232
+     - 1.158
+   * - strip given up on the east (um)
+     -
+     - 27.810 (515 sites, 6% of the base width rounded up)
+
+The keep-out for the SoC's process monitor and thermal sensor is a square
+of 46.980 um (one eighth of the height) at the northwest corner, from
+(0, 328.860) to (46.980, 375.840) um, in both revisions. The block has no
+cell, pin, signal wire or supply strap below M8 inside it. The M8 and M9
+straps of the block's grid cross it, so a sensor placed there must leave
+M8 and M9 free or be joined to that grid.
+
+The block routes signals on M1 to M7, and M8 and M9 carry its supply
+mesh over the whole die, so the chip can route no signal across it.
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge. Pins on the east and west
+edges are on M4 and pins on the north and south edges are on M5, each on
+its layer's track. A group's pins are spread evenly over its range in name
+order, buses by bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - range (um)
+   * - east
+     - ``vox_*`` (260)
+     - M4
+     - y = 10.800 to 328.860
+   * - west
+     - ``scan_*``
+     - M4
+     - y = 150.310 to 189.350
+   * - north
+     - ``res_*``
+     - M5
+     - x = 126.644 to 206.644
+   * - south
+     - ``map_*``
+     - M5
+     - x = 5.080 to 328.208
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``fabric_clk``,
+       ``fabric_rst_n``
+     - M5
+     - x = 334.208 to 342.088
+   * - south
+     - ``ahb_*``
+     - M5
+     - x = 346.088 to 432.160
+
+The north, south and west pins lie west of the strip of revision B, so they
+have the same positions in both revisions. The east pins have the same
+heights and order in both, on the east edge of each die (x = 463.050 um in
+the base and 435.240 um in revision B). The exact shapes are in the
+abstract. The ``vox_`` stream should come from the voxelizer along the east
+edge, because its 380 ps budget leaves no room for a crossing of the die.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V typical. The
+chip joins its grid on M9 from a bump array with a pitch of 40 um for
+each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+   * - M8
+     - horizontal
+     - 2.0 um wide, one ``VDD`` and one ``VSS`` strap every 6.0 um, the
+       first 1.0 um above the core edge
+   * - M9
+     - vertical
+     - 2.0 um wide, ``VDD`` centred at x = 4 + 8k um and ``VSS`` at
+       x = 8k um
+
+The bumps were planned with the block: ``VDD`` bumps at (20 + 40i, 20 + 40j)
+um and ``VSS`` bumps at (40 + 40i, 40 + 40j) um, each with a 16 um pad.
+Sign-off feeds each rail at two points on each M9 strap of its rail under
+a pad (``signoff/ndt_engine.bumps.toml`` and
+``signoff/ndt_engine_revb.bumps.toml``, generated with the floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - revision B
+   * - bumps
+     - 198
+     - 189 (the ``VSS`` column at x = 440 um is off the die)
+   * - feed points ``VDD``, ``VSS``
+     - 594, 594
+     - 594, 540
+   * - static drop in the top grid (engine-base-second-pass)
+     - 0.78% on each rail (5.46 and 5.49 mV)
+     - not measured
+   * - power in the sign-off workload (engine-base-second-pass)
+     - 370 mW (estimate, since the SRAMs are counted at the
+       specification's full-rate figures)
+     - not measured
+
+The 2.5% static-drop limit is shared out as 1.0% inside a partition and
+1.5% in the top grid, so the chip's grid and bumps must keep the drop to
+the block's M9 straps below what is left of the chip's own budget.
+
+Clocks and constraints
+----------------------
+
+The block has two clocks, asynchronous to each other. Scan shift uses the
+same two pins at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 0.941 ns (1.0625 GHz)
+     - the streams, the partitions and all processing
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - the AHB-Lite slave and its registers
+   * - both, in ``shift``
+     - 10 ns
+     - scan chains
+
+Every port of a stream or of the AHB-Lite slave is registered inside the
+block, and every output comes from a register. The budgets below are the
+time outside the block, counted from the mean arrival of the port's clock
+at the block's registers. Inputs are driven by ``BUFx2_ASAP7_75t_L`` and
+outputs drive 10 fF. Clock uncertainty is 28 ps for setup and 8 ps for
+hold, with 5% on-chip variation (10% on the scan-buffer SRAMs, whose only
+view is typical).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - budget outside the block
+   * - ``vox_*``
+     - east
+     - ``core_clk``
+     - 380 ps
+   * - ``map_*``
+     - south
+     - ``core_clk``
+     - 515 ps
+   * - ``res_*``
+     - north
+     - ``core_clk``
+     - 425 ps
+   * - ``ahb_*``
+     - south
+     - ``fabric_clk``
+     - 1.25 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - west
+     - chain's clock
+     - 10% of the period (94 ps, 250 ps for chain 24)
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - west
+     - chain's clock
+     - 3 ns
+
+The clock's mean arrival at the port registers, which these budgets count
+from, was measured in the sign-off run of engine-base-second-pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 448 ps
+     - 352 ps
+     - 299 ps
+   * - ``fabric_clk``
+     - 176 ps
+     - 132 ps
+     - 109 ps
+
+Note that the port registers of ``core_clk`` spread up to 71.9 ps from
+that mean at SS, against 47.1 ps allowed, which is still open. The arcs of
+the Liberty models count from the clock pin, so they include this
+insertion delay. The chip's tree should therefore reach the block's
+``core_clk`` pin about 448 ps (at SS) before it reaches the chip's
+registers that exchange data with the block, or the chip's timing must
+take the difference from the models. For revision B the arrival has not
+been measured.
+
+The mode SDCs are for timing the block from its netlist and parasitics.
+They take each budget from a register of the block whose clock arrival is
+nearest the mean, as a reference pin, and that register differs between
+the revisions. ``func`` holds ``scan_en`` and ``test_mode`` at 0 and
+``shift`` holds both at 1. Every path between ``core_clk`` and
+``fabric_clk`` ends on a synchronizer or on a register qualified by one, so
+it is bounded to one period of the capturing clock and has no hold check.
+The reset pins are bounded to one period of their own clock. The chip must
+time the two clocks as asynchronous.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-stage synchronizer of its own domain, and the chip may drive
+either alone or both together. The minimum low times are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum low time
+   * - ``core_rst_n``
+     - 5 ns
+   * - ``fabric_rst_n``
+     - 2.5 ns
+   * - either, with ``test_mode`` at 1
+     - 10 ns
+
+After ``fabric_rst_n`` rises, ``ahb_hreadyout`` rises at the third
+``fabric_clk`` edge (fourth at worst). After ``core_rst_n`` rises,
+``vox_ready`` and ``map_ready`` can be 1 from the third ``core_clk`` edge
+(fourth at worst). What each reset alone does to an open packet, a START
+or a result is given in the specification (section Clocks and resets).
+
+Scan
+----
+
+The block has 25 scan chains of muxed scan flops. The flops have only an
+inverted output, so each flop inverts the shifted data, and a chain with an
+odd number of flops inverts it from ``scan_in`` to ``scan_out``. A chain
+never mixes clocks and needs no lockup latch. During shift, ``scan_en``
+and ``test_mode`` are held at 1. ``test_mode`` opens every clock gate and
+bypasses the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - instance
+     - clock
+     - flops in each chain
+   * - 0 to 3
+     - ``u_lane0``
+     - ``core_clk``
+     - 1,657
+   * - 4 to 7
+     - ``u_lane1``
+     - ``core_clk``
+     - 1,657
+   * - 8 to 11
+     - ``u_lane2``
+     - ``core_clk``
+     - 1,657
+   * - 12 to 15
+     - ``u_lane3``
+     - ``core_clk``
+     - 1,657
+   * - 16 to 19
+     - ``u_frontend``
+     - ``core_clk``
+     - 800
+   * - 20 to 23
+     - top
+     - ``core_clk``
+     - 725, 726, 725, 726
+   * - 24
+     - top
+     - ``fabric_clk``
+     - 499
+
+The lane and front-end chains are those of runs lane-base-full-pass and
+frontend-frozen-full-pass, and the top's chains are from run
+engine-base-second-pass. The top's chains are stitched by placement, so
+their order and lengths in revision B will differ from the base. Their
+total is the same, 3,401 flops.
+
+What changes in revision B
+--------------------------
+
+Revision B is an ECO of the base. Its flow runs the top's floorplan,
+placement, clock tree and routing again (``make revb-final``, in
+``build/ndt_engine_revb``) from the base's netlist and on the base's
+partition views, and has a sign-off configuration of its own
+(``signoff/ndt_engine_revb.toml``) with the base's limits.
+
+* The die is 27.810 um narrower on the east. The base kept this strip
+  free of partitions and SRAMs, so the partitions and SRAMs keep their
+  places and orientations.
+* The ``vox_`` pins move west with the east edge at the same heights and
+  in the same order. No other pin moves, and the keep-out is unchanged.
+* The east column, between the lane columns' channel and the east edge,
+  is 27.810 um narrower. The top's logic there (the ``vox_`` registers,
+  the scan buffer's write and read logic) is placed again in less room.
+* The top's own scan chains 20 to 24 are stitched again on the new
+  placement.
+* The ``VSS`` bump column at x = 440 um falls off the die.
+* The partitions, their netlists, layouts and views, and the top's logic
+  are those of the base.
+
+``make revision-b`` checks these rules on the final databases of both
+revisions (``scripts/check_revision_b.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ``abstracts``, ``gds``, ``records``
+     - the partitions' abstracts and layouts are equal in both revisions,
+       and their files have the hashes that the base's sign-off runs and
+       that of revision B recorded
+   * - ``partitions``
+     - the same partition instances, none turned
+   * - ``outline``, ``aspect``
+     - the base's die less 6% of its width on the east, on the site grid,
+       and an aspect ratio within 3.5% of 1.2
+   * - ``pins``, ``east_pins``
+     - the base's north, south and west pin shapes, and the base's east
+       pins in order and height on the new edge
+   * - ``keepout``
+     - the base's blockages and obstructions
+   * - ``channels``
+     - plain channels of at most 12 um
+
+These rules have been checked on a floorplan of revision B only, not on a
+routed one. Its timing, drop, scan chains and the slack that the strip
+costs have not been measured.
