@@ -51,6 +51,14 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# FANOUT
+# Placement repair buffers for slew on placement estimates, and early in
+# global placement it hung 68 loads spread over 25 um on one BUFx10, which
+# read 340 ps after routing. The bound makes repair split such nets while
+# they are short. It holds for every net in every mode, so it stays above
+# the clock tree's leaves, which carry at most 23 sinks.
+set_max_fanout 32 [current_design]
+
 # PARTITION BOUNDARY
 # Every port is registered on both sides. The top's register, wire and
 # repeaters may take half the period of each boundary path, so this level
