@@ -30,10 +30,11 @@ lane's sign-off missed setup by 48.2 ps on 133 endpoints. The paths ran
 from a multiplier's carry-save pair through the merge of a Hessian rotation
 sum and a 49-bit carry-propagate adder into the sum, and from the slot
 select of the lookup through the pair sums into the operand registers.
-Both are logic depth, which repair can only trim. The six rotation sums
-are now kept in carry-save form, and each pair slot forms its own sums
-(see `Frames and stages`_ and `Lookup and latency`_). Neither change moves
-a result by a cycle or changes a bit of it.
+In both, a registered select with a fan-out of about a hundred mux bits
+led the path, so its buffer tree came before the arithmetic. The merge
+rows are now registered in the frame before the merge, and each pair slot
+forms its own sums (see `Frames and stages`_ and `Lookup and latency`_).
+Neither change moves a result by a cycle or changes a bit of it.
 
 Block structure
 ---------------
@@ -1611,13 +1612,9 @@ adds the last term before t38 without them.
 * The six Hessian rotation terms are added in the second product stage of
   their G group. The stage adds twice the term's sum to the difference and
   writes bits 48:1 of the total into the sum, which is the sum plus
-  ``asr(G, 1)`` modulo 2\ :sup:`48`. These six sums are held in carry-save
-  form, as two 48-bit halves. The merge feeds both halves into the group's
-  carry-save levels and writes back bits 48:1 of the level's two outputs,
-  so no carry-propagate adder lies on the path. Bit 0 of the carry output
-  is always 0, so the halves add up to exactly the sum above. The sum read
-  adds the halves one beat at a time, keeping the carry between the beats
-  of a term.
+  ``asr(G, 1)`` modulo 2\ :sup:`48`. The doubled sum is copied into a
+  merge row register in the frame before the merge. The sum was written a
+  whole pair interval earlier, so the copy equals the sum at the merge.
 
 Every other term is added in the cycle after its value is written. A pair
 whose det is not positive adds nothing, because the flag from t9 travels

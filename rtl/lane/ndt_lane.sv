@@ -71,9 +71,7 @@ module ndt_lane #(
   logic         datapath_clk;
   logic [27:0]  term_enable;
   logic [47:0]  term_value [28];
-  logic [47:0]  term_carry [6];
   logic [47:0]  sum [28];
-  logic [47:0]  sum_carry [6];
   logic [15:0]  beat;
 
   // BOUNDARY INPUT REGISTERS
@@ -213,10 +211,8 @@ module ndt_lane #(
     .start_covariance     (pair_covariance),
     .start_rotated_mean   (pair_rotated_mean),
     .sum                  (sum),
-    .sum_carry            (sum_carry),
     .term_enable          (term_enable),
-    .term_value           (term_value),
-    .term_carry           (term_carry)
+    .term_value           (term_value)
   );
 
   // SUMS
@@ -225,19 +221,16 @@ module ndt_lane #(
     .clear       (start),
     .term_enable (term_enable),
     .term_value  (term_value),
-    .term_carry  (term_carry),
-    .sum         (sum),
-    .sum_carry   (sum_carry)
+    .sum         (sum)
   );
 
   ndt_lane_sum_read u_sum_read (
-    .clk       (core_clk),
-    .reset_n   (reset_n),
-    .clear     (start),
-    .read      (read),
-    .sum       (sum),
-    .sum_carry (sum_carry),
-    .beat      (beat)
+    .clk     (core_clk),
+    .reset_n (reset_n),
+    .clear   (start),
+    .read    (read),
+    .sum     (sum),
+    .beat    (beat)
   );
 
   // BOUNDARY OUTPUT REGISTERS

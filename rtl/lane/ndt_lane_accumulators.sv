@@ -4,9 +4,7 @@ module ndt_lane_accumulators (
   input  logic        clear,
   input  logic [27:0] term_enable,
   input  logic [47:0] term_value [28],
-  input  logic [47:0] term_carry [6],
-  output logic [47:0] sum [28],
-  output logic [47:0] sum_carry [6]       // terms 22 to 27
+  output logic [47:0] sum [28]
 );
 
   for (genvar term = 0; term < 28; term++) begin : g_term
@@ -15,17 +13,6 @@ module ndt_lane_accumulators (
         sum[term] <= 48'd0;
       end else if (term_enable[term]) begin
         sum[term] <= term_value[term];
-      end
-    end
-  end
-
-  // CARRY HALVES OF THE ROTATION TERMS
-  for (genvar term = 22; term < 28; term++) begin : g_carry
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        sum_carry[term-22] <= 48'd0;
-      end else if (term_enable[term]) begin
-        sum_carry[term-22] <= term_carry[term-22];
       end
     end
   end

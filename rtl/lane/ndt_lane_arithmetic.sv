@@ -17,10 +17,8 @@ module ndt_lane_arithmetic
   input  logic [53:0]  start_rotated_mean,
 
   input  logic [47:0]  sum [28],
-  input  logic [47:0]  sum_carry [6],     // carry halves of terms 22 to 27
   output logic [27:0]  term_enable,
-  output logic [47:0]  term_value [28],
-  output logic [47:0]  term_carry [6]
+  output logic [47:0]  term_value [28]
 );
 
   localparam int M = LANE_MULTIPLIERS;
@@ -94,35 +92,22 @@ module ndt_lane_arithmetic
 
   // REGISTERED FRAME DECODES
   logic               group_0_triple;
-  logic               group_0_merge_early;
-  logic               group_0_merge_late;
-  logic               group_2_merge_early;
-  logic               group_2_merge_late;
   logic               group_4_triple;
-  logic               group_4_merge_early;
-  logic               group_4_merge_late;
   logic               newton_constant;
   logic [12:0]        add_phase;
-  logic               unused_bits;
+  logic               unused_phase;
 
   // SECOND PRODUCT STAGE
   logic [48:0]        group_0_merge_row;
   logic [48:0]        group_2_merge_row;
   logic [48:0]        group_4_merge_row;
-  logic [48:0]        group_0_merge_carry;
-  logic [48:0]        group_2_merge_carry;
-  logic [48:0]        group_4_merge_carry;
-  logic [48:0]        group_0_save [2];
-  logic [48:0]        group_2_save [2];
-  logic [48:0]        group_4_save [2];
   logic [48:0]        group_0_row [6];
   logic [48:0]        group_2_row [6];
   logic [48:0]        group_4_row [6];
   logic [36:0]        single_6_row [6];
-  logic [36:0]        single_6_save [2];
-  logic [36:0]        result_0;
-  logic [36:0]        result_2;
-  logic [36:0]        result_4;
+  logic [48:0]        result_0;
+  logic [48:0]        result_2;
+  logic [48:0]        result_4;
   logic [36:0]        single_2;
   logic [36:0]        result_3;
   logic [36:0]        single_4;
@@ -466,28 +451,22 @@ module ndt_lane_arithmetic
   // The second product stage of frame f finishes the products of frame f - 2.
   // Groups are multipliers 0 and 1 (with 2), 2 and 3, and 4 and 5 (with 6). A merge
   // adds twice a Hessian rotation sum, so that bits 48:1 are that sum plus half
-  // the difference. The rotation sums stay in carry-save form, so a merge writes
-  // the group's carry-save pair and no carry-propagate adder lies on its path.
-  // The selects are decoded from the next frame and registered.
+  // the difference. The selects are decoded from the next frame and registered.
   always_ff @(posedge clk) begin
     group_0_triple <= (frame_next == 4'd0) | (frame_next == 4'd1) | (frame_next == 4'd10);
     group_4_triple <= (frame_next == 4'd0) | (frame_next == 4'd1) | (frame_next == 4'd7) | (frame_next == 4'd8) | (frame_next == 4'd10);
-    group_0_merge_early <= (frame_next == 4'd11);
-    group_0_merge_late <= (frame_next == 4'd12);
-    group_2_merge_early <= (frame_next == 4'd11);
-    group_2_merge_late <= (frame_next == 4'd12);
-    group_4_merge_early <= (frame_next == 4'd9);
-    group_4_merge_late <= (frame_next == 4'd12);
     newton_constant <= (frame_next == 4'd12);
   end
 
-  assign group_0_merge_row = ({49{group_0_merge_early}} & {sum[24], 1'b0}) | ({49{group_0_merge_late}} & {sum[22], 1'b0});
-  assign group_2_merge_row = ({49{group_2_merge_early}} & {sum[26], 1'b0}) | ({49{group_2_merge_late}} & {sum[23], 1'b0});
-  assign group_4_merge_row = ({49{group_4_merge_early}} & {sum[25], 1'b0}) | ({49{group_4_merge_late}} & {sum[27], 1'b0});
-
-  assign group_0_merge_carry = ({49{group_0_merge_early}} & {sum_carry[2], 1'b0}) | ({49{group_0_merge_late}} & {sum_carry[0], 1'b0});
-  assign group_2_merge_carry = ({49{group_2_merge_early}} & {sum_carry[4], 1'b0}) | ({49{group_2_merge_late}} & {sum_carry[1], 1'b0});
-  assign group_4_merge_carry = ({49{group_4_merge_early}} & {sum_carry[3], 1'b0}) | ({49{group_4_merge_late}} & {sum_carry[5], 1'b0});
+  // A merge row is registered in the frame before its merge, which keeps its
+  // wide select off the product and sum paths. The sum that it copies was
+  // written a whole pair interval before, and no write falls between the copy
+  // and the merge.
+  always_ff @(posedge clk) begin
+    group_0_merge_row <= ({49{frame_next == 4'd11}} & {sum[24], 1'b0}) | ({49{frame_next == 4'd12}} & {sum[22], 1'b0});
+    group_2_merge_row <= ({49{frame_next == 4'd11}} & {sum[26], 1'b0}) | ({49{frame_next == 4'd12}} & {sum[23], 1'b0});
+    group_4_merge_row <= ({49{frame_next == 4'd9}} & {sum[25], 1'b0}) | ({49{frame_next == 4'd12}} & {sum[27], 1'b0});
+  end
 
   // SECOND PRODUCT STAGE
   assign group_0_row[0] = partial_sum[0];
@@ -495,21 +474,21 @@ module ndt_lane_arithmetic
   assign group_0_row[2] = partial_sum[1];
   assign group_0_row[3] = partial_carry[1];
   assign group_0_row[4] = group_0_triple ? partial_sum[2] : group_0_merge_row;
-  assign group_0_row[5] = group_0_triple ? partial_carry[2] : group_0_merge_carry;
+  assign group_0_row[5] = group_0_triple ? partial_carry[2] : 49'd0;
 
   assign group_2_row[0] = partial_sum[2];
   assign group_2_row[1] = partial_carry[2];
   assign group_2_row[2] = partial_sum[3];
   assign group_2_row[3] = partial_carry[3];
   assign group_2_row[4] = group_2_merge_row;
-  assign group_2_row[5] = group_2_merge_carry;
+  assign group_2_row[5] = 49'd0;
 
   assign group_4_row[0] = partial_sum[4];
   assign group_4_row[1] = partial_carry[4];
   assign group_4_row[2] = partial_sum[5];
   assign group_4_row[3] = partial_carry[5];
   assign group_4_row[4] = group_4_triple ? partial_sum[6] : group_4_merge_row;
-  assign group_4_row[5] = group_4_triple ? partial_carry[6] : group_4_merge_carry;
+  assign group_4_row[5] = group_4_triple ? partial_carry[6] : 49'd0;
 
   // 2^34 completes the Newton error 2^34 - m r0 at frame 12
   assign single_6_row[0] = partial_sum[6][36:0];
@@ -519,27 +498,23 @@ module ndt_lane_arithmetic
   assign single_6_row[4] = 37'd0;
   assign single_6_row[5] = 37'd0;
 
-  ndt_lane_product_group #(.WIDTH(49), .RESULT_WIDTH(37)) u_group_0 (
+  ndt_lane_product_group #(.WIDTH(49)) u_group_0 (
     .row    (group_0_row),
-    .save   (group_0_save),
     .result (result_0)
   );
 
-  ndt_lane_product_group #(.WIDTH(49), .RESULT_WIDTH(37)) u_group_2 (
+  ndt_lane_product_group #(.WIDTH(49)) u_group_2 (
     .row    (group_2_row),
-    .save   (group_2_save),
     .result (result_2)
   );
 
-  ndt_lane_product_group #(.WIDTH(49), .RESULT_WIDTH(37)) u_group_4 (
+  ndt_lane_product_group #(.WIDTH(49)) u_group_4 (
     .row    (group_4_row),
-    .save   (group_4_save),
     .result (result_4)
   );
 
   ndt_lane_product_group #(.WIDTH(37)) u_single_6 (
     .row    (single_6_row),
-    .save   (single_6_save),
     .result (result_6)
   );
 
@@ -782,7 +757,7 @@ module ndt_lane_arithmetic
     end
   end
 
-  assign unused_bits = ^{add_phase[5], add_phase[2:0], single_6_save[0], single_6_save[1]};
+  assign unused_phase = ^{add_phase[5], add_phase[2:0]};
 
   always_comb begin
     term_enable = '0;
@@ -920,22 +895,12 @@ module ndt_lane_arithmetic
   assign term_value[19] = add_result[0];
   assign term_value[20] = add_result[3];
   assign term_value[21] = add_result[2];
-
-  // Bit 0 of a save carry is always 0, so bits 48:1 of the two halves add up
-  // to bits 48:1 of the group's total without a carry from bit 0.
-  assign term_value[22] = group_0_save[0][48:1];
-  assign term_value[23] = group_2_save[0][48:1];
-  assign term_value[24] = group_0_save[0][48:1];
-  assign term_value[25] = group_4_save[0][48:1];
-  assign term_value[26] = group_2_save[0][48:1];
-  assign term_value[27] = group_4_save[0][48:1];
-
-  assign term_carry[0] = group_0_save[1][48:1];
-  assign term_carry[1] = group_2_save[1][48:1];
-  assign term_carry[2] = group_0_save[1][48:1];
-  assign term_carry[3] = group_4_save[1][48:1];
-  assign term_carry[4] = group_2_save[1][48:1];
-  assign term_carry[5] = group_4_save[1][48:1];
+  assign term_value[22] = result_0[48:1];
+  assign term_value[23] = result_2[48:1];
+  assign term_value[24] = result_0[48:1];
+  assign term_value[25] = result_4[48:1];
+  assign term_value[26] = result_2[48:1];
+  assign term_value[27] = result_4[48:1];
 
   // In range when bits 52:17 all copy the sign, which needs no comparator
   function automatic logic signed [17:0] saturate(input logic signed [52:0] value);

@@ -1,11 +1,9 @@
 // Adds up to three products in carry-save form with one carry-propagate adder.
 module ndt_lane_product_group #(
-  parameter int WIDTH = 49,
-  parameter int RESULT_WIDTH = WIDTH
+  parameter int WIDTH = 49
 ) (
   input  logic [WIDTH-1:0] row [6],
-  output logic [WIDTH-1:0] save [2],     // carry-save pair, save[1][0] is 0
-  output logic [RESULT_WIDTH-1:0] result
+  output logic [WIDTH-1:0] result
 );
 
   logic [WIDTH-1:0] level_1 [4];
@@ -25,13 +23,10 @@ module ndt_lane_product_group #(
   assign level_3[0] = level_2[0] ^ level_2[1] ^ level_2[2];
   assign level_3[1] = majority(level_2[0], level_2[1], level_2[2]) << 1;
 
-  assign save[0] = level_3[0];
-  assign save[1] = level_3[1];
-
   // CARRY-PROPAGATE ADDER
-  ndt_lane_adder #(.WIDTH(RESULT_WIDTH)) u_adder (
-    .a   (level_3[0][RESULT_WIDTH-1:0]),
-    .b   (level_3[1][RESULT_WIDTH-1:0]),
+  ndt_lane_adder #(.WIDTH(WIDTH)) u_adder (
+    .a   (level_3[0]),
+    .b   (level_3[1]),
     .sum (result)
   );
 
