@@ -123,3 +123,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - 111,220 (partitions included)
+   * - `lane-merge-variants <lane-merge-variants.rst>`_
+     - placement of two RTL variants; registered merge rows kept
+     - +27.7 and +28.4 over the 40 ps repair margin (flow, ideal clocks)
+     - 0 (flow)
+     - not timed
+     - not routed
+     - not routed
+     - 14,170 and 14,518
