@@ -44,13 +44,13 @@ ci-bench:
 	signoff run signoff/ndt_engine.toml --only $(CI_BENCH_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/bench
 
 ci-lane-place:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-place-gp PARTITION_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-place-gp ndt_lane_CORES=$(CI_CORES)
 
 ci-early-ndt_lane:
 	signoff run signoff/ndt_lane.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_lane
 
 ci-early-ndt_frontend:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frontend-synth PARTITION_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frontend-synth ndt_frontend_CORES=$(CI_CORES)
 	signoff run signoff/ndt_frontend.toml --early $(CI_FRONTEND_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_frontend
 
 ci-early-ndt_engine:

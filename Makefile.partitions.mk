@@ -2,7 +2,10 @@
 # Each partition runs OpenROAD-flow-scripts one stage at a time, and every
 # stage keeps its database in build/NAME/.
 
-PARTITION_CORES ?= 4
+# Each partition runs at a fixed thread count, since the placer and the
+# router give the same result only at the same count.
+ndt_lane_CORES ?= 8
+ndt_frontend_CORES ?= 4
 PARTITION_COMMON = flow/common/partition.mk
 STAGE_STAMP = scripts/stage_stamp.sh
 
@@ -14,7 +17,7 @@ partition_flow = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     LOG_DIR=$(CURDIR)/build/$(1)/logs \
     REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
     OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
-    NUM_CORES=$(PARTITION_CORES) \
+    NUM_CORES=$($(1)_CORES) \
     $(2)
 
 # STAGE STAMPS
@@ -34,10 +37,12 @@ FORCE:
 PARTITION_FLOORPLAN_HOOKS = $(addprefix flow/common/,pins.tcl scan_replace.tcl macro_place.tcl pdn.tcl)
 PARTITION_PLACE_GP_HOOKS = flow/common/scan_stitch.tcl
 PARTITION_PLACE_HOOKS = flow/common/scan_stitch.tcl flow/common/post_detail_place.tcl
-PARTITION_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+PARTITION_CTS_HOOKS = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scan_reorder.tcl
+PARTITION_ROUTE_HOOKS = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl
 PARTITION_ECO_HOOKS = flow/common/eco.tcl flow/common/eco_route.tcl
 
-PARTITION_UNSTAMPED = $(filter-out $(PARTITION_FLOORPLAN_HOOKS) $(PARTITION_PLACE_HOOKS) $(PARTITION_CTS_HOOKS) $(PARTITION_ECO_HOOKS), \
+PARTITION_UNSTAMPED = $(filter-out $(PARTITION_FLOORPLAN_HOOKS) $(PARTITION_PLACE_HOOKS) $(PARTITION_CTS_HOOKS) \
+	$(PARTITION_ROUTE_HOOKS) $(PARTITION_ECO_HOOKS), \
 	$(wildcard flow/common/*.tcl))
 ifneq ($(PARTITION_UNSTAMPED),)
 $(warning $(PARTITION_UNSTAMPED) in no stage's stamp of the partitions)
@@ -95,7 +100,7 @@ $$($(1)_BUILD)/4_cts.odb: $$($(1)_STAMPS)/cts $$($(1)_BUILD)/3_place.odb
 
 # ROUTING AND LAYOUT
 $$($(1)_STAMPS)/route: $$($(1)_STAMPS)/cts FORCE
-	+@$(STAGE_STAMP) $$@ $$($(1)_BUILD)/5_3_fillcell.odb -- $$< $$($(1)_SETTINGS)
+	+@$(STAGE_STAMP) $$@ $$($(1)_BUILD)/5_3_fillcell.odb -- $$< $(PARTITION_ROUTE_HOOKS) $$($(1)_SETTINGS)
 
 $$($(1)_BUILD)/5_3_fillcell.odb: $$($(1)_STAMPS)/route $$($(1)_BUILD)/4_cts.odb
 	$$(call partition_flow,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc)

@@ -17,7 +17,7 @@ def main():
                         help="standard-cell area over the core area less the macro area, in percent")
     parser.add_argument("--aspect", type=float, required=True, help="core width over core height")
     parser.add_argument("--growth", type=float, default=1.0,
-                        help="placed cell area over the synthesized area with scan flops")
+                        help="routed cell area over the synthesized area with scan flops")
     parser.add_argument("--inset", type=float, default=1.08, help="die edge to core edge, um")
     parser.add_argument("--out", required=True, help="make fragment to write")
     args = parser.parse_args()

@@ -70,6 +70,16 @@ export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 # A margin of 10 ps in the flow left 0.1 ps after extraction. A block's hold
 # also reads a few ps worse in flat timing of the whole engine.
 export HOLD_SLACK_MARGIN = 20
+# A scan link within one clock leaf has no skew but that of the leaf's own
+# wires. Such links near the margin lost at most 2.1 ps of hold from the
+# placement estimate to extraction in run lane-base-full-pass, and flat
+# timing takes up to 6 ps more, so the tree's hook repairs them to 10 ps.
+export SCAN_HOLD_MARGIN = 10
+
+# ROUTING
+# The repair after global routing leaves those links at the tree's margin.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/post_global_route.tcl
 
 # OUTLINE
 .PHONY: do-outline

@@ -11,12 +11,13 @@ export PARTITION_SDC = $(SDC_FILE)
 include $(PROJECT_DIR)/flow/common/partition.mk
 
 # OUTLINE
-# Sized for 52% of the core after placement. The partition is narrower than
+# Sized for 52% of the core in the routed design, where taps, the tree and
+# its repair add 4% to the synthesized area. The partition is narrower than
 # it is high, to fit the east column of the top between its scan-buffer
 # pairs and to give the pair bus a longer edge.
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT = 0.75
-export OUTLINE_GROWTH = 1.0
+export OUTLINE_GROWTH = 1.04
 
 # PINS
 # The pair bus faces the corridor mouth on the west edge and the scan buffer

@@ -19,11 +19,13 @@ include $(PROJECT_DIR)/flow/common/partition.mk
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # OUTLINE
-# Sized for 54% of the core less the SRAMs after placement, in the aspect of
-# the lane's place in the top, where two lanes sit side by side in a row.
+# Sized for 54% of the core less the SRAMs in the routed design, in the
+# aspect of the lane's place in the top, where two lanes sit side by side in
+# a row. Taps, the tree, its repair and about 1,100 hold cells add 7% to the
+# synthesized area.
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_ASPECT = 1.156
-export OUTLINE_GROWTH = 1.05
+export OUTLINE_GROWTH = 1.07
 export MACRO_PLACEMENT_TCL = $(FLOW_COMMON)/macro_place.tcl
 
 # Each channel holds the port registers, read muxes and hold buffers of the
