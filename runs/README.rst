@@ -131,3 +131,11 @@ the global router's total, and area is the placed standard-cell area.
      - not routed
      - not routed
      - 14,170 and 14,518
+   * - `partitions-scan-hold-trial <partitions-scan-hold-trial.rst>`_
+     - clock tree of both partitions from recorded placements, scratch
+     - lane -38.5, front end +151.5 (estimate)
+     - not recorded
+     - lane +10.9, front end +14.6 (estimate)
+     - not routed (front end 0 at global route)
+     - not routed
+     - lane 8,293, front end 3,742
