@@ -3,7 +3,10 @@ Design review
 
 Before design work the plan was reviewed by working concrete cases through
 it (R1 to R11), and a second review of the plan and the specification
-followed (S1 to S6). Each fault below was shown with its failing case, and
+followed (S1 to S6). When the late change of the requirements gave the
+east strip away, the floorplan, pin, power and revision B parts of the
+specification were reviewed again (B1 to B9), one row for each case worked
+through. Each fault below was shown with its failing case, and
 the plan or the specification was changed as stated. Bench runs are named by
 their plusargs on the top-level testbench, and runs marked planned do not
 exist yet.
@@ -23,10 +26,10 @@ exist yet.
        then takes 16 cycles, 0.25 pairs per cycle against 4/14, and a scan
        of 7,168 pairs takes 28,672 cycles instead of 25,088.
      - high
-     - Seven multipliers a lane are planned (13 cycles, 0.31 pairs per
-       cycle). The first synthesis counts cells at six and seven, and the
-       count nearest 132,000 cells among those that meet 14 cycles is kept.
-       The specification lists the 91 products and their schedule.
+     - Seven multipliers a lane are used (13 cycles, 0.31 pairs per
+       cycle). Cells were counted at seven only, because six misses the
+       14-cycle interval and eight has no slot table. The specification
+       lists the 91 products and their schedule.
      - ``+test=workload`` (``pairs_per_kcycle``, sign-off goal at least
        280), model self-test (products a pair against seven multipliers in
        13 cycles)
@@ -201,3 +204,70 @@ exist yet.
        with ERROR.
      - ``+test=fabric_reset`` (a write during the reset and an access in
        the first cycle after it)
+   * - B1
+     - Revision B read the base's bump file, whose 36 VSS feed points at
+       x = 440 and 448 um lie past revision B's east edge at 435.24 um.
+       Revision B's own pattern has 594 VDD and 540 VSS points.
+     - medium
+     - Revision B has its own sign-off configuration and bump file,
+       generated with ``--revision B``.
+     - ``signoff/ndt_engine_revb.toml``, ``make revb-bumps``
+   * - B2
+     - The generator's report gave 198 bumps for revision B, of which only
+       189 lie on its die.
+     - low
+     - The report counts only bumps whose pad lies on the die.
+     - ``flow/ndt_engine/floorplan.py --revision B`` (189 bumps)
+   * - B3
+     - The specification's floorplan and pin figures came from an older
+       lane outline (158.652 x 137.970 um against 159.624 x 138.510 um),
+       and revision B generated from other views than the base's would move
+       its north, south and west pins by 1 to 2.5 um.
+     - low
+     - Revision B is built from the base's partition views, and its pins
+       are compared with the base's. The figures are taken again from the
+       views of the signed-off partitions.
+     - ``make revision-b`` (pins, east pins, keep-out)
+   * - B4
+     - Revision B's aspect was 435.240 / 375.840 = 1.15805, 0.017 um above
+       the lower bound of 1.2 less 3.5%. A strip one site wider would fail.
+     - low
+     - The generator keeps revision B three sites above the bound, which
+       widens the base by up to three sites.
+     - ``flow/ndt_engine/floorplan.py`` (aspect B 1.1585),
+       ``make revision-b`` (aspect)
+   * - B5
+     - East column and scan-buffer pairs in revision B's core: 90.07 um
+       against 80.5 um needed, SRAM channel 23.54 um against 14 um, the
+       front end clear of both pairs by 25.6 um.
+     - no fault
+     - none needed
+     - ``make revision-b`` (partitions, channels)
+   * - B6
+     - Plain channels between partitions: 11.88 um in both revisions,
+       11.95 um at most after snapping, against 12 um.
+     - no fault
+     - none needed
+     - ``make revision-b`` (channels), ``make floorplan-final-ndt_engine``
+   * - B7
+     - Corridor mouth at the front end and the ``vox_`` registers moved
+       west: the mouth is unchanged, and the longest ``vox_`` wire to its
+       register is 35 to 45 um of M6 (about 2 ps), so the input path after
+       its 380 ps budget keeps about 440 ps of slack.
+     - no fault
+     - none needed
+     - revision B sign-off (slack, port budgets)
+   * - B8
+     - Bumps and IR drop on the narrower die: each VSS bump feeds about
+       10% more current (99 to 90 bumps), an estimated 0.9 to 1.1% in the
+       top against its 1.5%.
+     - no fault (estimate)
+     - none needed
+     - revision B sign-off (ir), ``make ir-split``
+   * - B9
+     - Clock taps and east pins: only the ``vox_`` registers move, by at
+       most 27.8 um, so no clock latency changes, and the east pins keep
+       their order and heights.
+     - no fault
+     - none needed
+     - ``make revision-b`` (east pins), revision B sign-off (clocks)

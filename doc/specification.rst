@@ -1227,7 +1227,8 @@ tall as the keep-out, one eighth of the height. It is rounded up to a
 multiple of eight rows, so that the keep-out is a whole number of rows. The
 base width is the smallest that holds the two lane columns, their channels,
 the east column and the strip of revision B (6% of the width, rounded up to
-the site grid), and that keeps revision B at 1.2:1 less 3.5% or more. The
+the site grid), and that keeps revision B at 1.2:1 less 3.5% or more, with
+three sites to spare in case the strip grows. The
 generator stops when the base width then exceeds 1.2:1 plus 3.5%. The core
 lies 1.08 um inside the die.
 

@@ -15,6 +15,7 @@ M6_PITCH = 0.064
 STRIP_FRACTION = 0.06             # of the base width, given up in revision B
 TARGET_ASPECT = 1.2
 ASPECT_TOLERANCE = 0.035
+ASPECT_SPARE = 3 * 0.054          # revision B's width above its aspect bound, in case the strip grows
 TRUNK_FILL = 0.75                 # of the corridor's usable M4 and M6 tracks
 SRAM_CHANNEL_MIN = 14.0
 CORE_INSET = 1.08
@@ -135,7 +136,7 @@ def plan(lane, frontend, revision):
     width_a = snap_up(east_column + east_need + CORE_INSET, SITE_WIDTH)
     while True:
         strip = snap_up(STRIP_FRACTION * width_a, SITE_WIDTH)
-        if width_a - strip >= east_column + east_need + CORE_INSET and width_a - strip >= lowest:
+        if width_a - strip >= east_column + east_need + CORE_INSET and width_a - strip >= lowest + ASPECT_SPARE:
             break
         width_a = round(width_a + SITE_WIDTH, 3)
     width = width_a if revision == "A" else width_a - strip
@@ -329,7 +330,8 @@ def report(result):
     for index, (x, y, orient) in enumerate(result["srams"]):
         print(f"sram{index:<6} {SRAM_MASTER} {x:8.3f} {y:8.3f} {orient}")
     points = feed_points(result)
-    print(f"bumps {len(result['bumps'])}, feed points VDD {len(points['VDD'])}, VSS {len(points['VSS'])}")
+    on_die = [x for _, x, _ in result["bumps"] if x <= result["die"][2] - BUMP_PAD / 2]
+    print(f"bumps {len(on_die)}, feed points VDD {len(points['VDD'])}, VSS {len(points['VSS'])}")
     print(f"IR budget: partition {IR_PARTITION_PCT}% ({SUPPLY * IR_PARTITION_PCT * 10:.1f} mV), "
           f"top {IR_TOP_PCT}% ({SUPPLY * IR_TOP_PCT * 10:.1f} mV)")
 
