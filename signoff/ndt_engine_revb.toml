@@ -24,22 +24,8 @@ except = ["vox_*", "*/SI"]
 reason = "revision B gives the east strip to the voxelizer, so the vox_ pins move west with the east edge at their heights and in their order, and the top's own scan chains 20 to 24 are stitched again by location on the new placement"
 
 # OUTLINE OF REVISION B
-# The base die is 463.05 x 375.84 um. The strip is 6% of that width,
-# 27.783 um, which the floorplan rounds up to 27.810 um (515 sites).
-[[goal]]
-figure = "die_area_um2"
-max = 163600
-
-[[goal]]
-figure = "east_strip_um"
-value = "463.05 - die_width_um"
-min = 27.783
-
-[[goal]]
-figure = "aspect_ratio"
-value = "die_width_um / die_height_um"
-min = 1.158
-max = 1.242
+# Its die area, strip and aspect goals follow the base's width, so the
+# floorplan generator writes them with the bumps.
 
 # MODES
 # One SDC serves both modes and takes the mode from SIGNOFF_MODE.

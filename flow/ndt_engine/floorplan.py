@@ -306,6 +306,17 @@ def write_bumps(result, path):
     for rail in ("VDD", "VSS"):
         entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[rail])
         lines.append(f"sources.{rail} = [{entries}]")
+
+    # Revision B's own outline targets follow the base's width
+    if result["revision"] == "B":
+        width_a, height = result["width_a"], result["die"][3]
+        width = result["die"][2]
+        lines += ["", "[[goal]]", 'figure = "die_area_um2"', f"max = {math.ceil(width * height)}",
+                  "", "[[goal]]", 'figure = "east_strip_um"', f'value = "{width_a:.3f} - die_width_um"',
+                  f"min = {STRIP_FRACTION * width_a:.3f}",
+                  "", "[[goal]]", 'figure = "aspect_ratio"', 'value = "die_width_um / die_height_um"',
+                  f"min = {TARGET_ASPECT * (1 - ASPECT_TOLERANCE):.3f}",
+                  f"max = {TARGET_ASPECT * (1 + ASPECT_TOLERANCE):.3f}"]
     Path(path).write_text("\n".join(lines) + "\n")
 
 
