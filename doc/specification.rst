@@ -1722,9 +1722,9 @@ most, which N = 6 cannot meet. Its cell count was therefore not taken,
 and N = 8 has no slot table, so it was not synthesized either. We use
 ``LANE_MULTIPLIERS = 7``.
 
-The first syntheses count far more cells than the estimates, mainly in
-the lane's three pair contexts, its seven multipliers and their product
-adders:
+The syntheses count far more cells than the estimates. The lane's count
+below is that of the RTL after its change after the freeze, the others
+those of the frozen RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1735,16 +1735,63 @@ adders:
      - planned limit (1.5 times allowed)
    * - ``ndt_lane`` (each of four)
      - 26,000
-     - 59,773
+     - 57,168
      - 52,000
    * - ``ndt_frontend``
      - 18,000
-     - 23,803
+     - 25,661
      - 36,000
    * - ``ndt_engine`` (own logic)
      - 10,000
      - 12,217
      - 20,000
 
-The block totals about 275,000 cells against the estimate of 132,000.
-The floorplan follows the real areas (see `Floorplan`_).
+The lane is 1.10 times its planned 52,000 cells, within the allowed 1.5.
+A synthesis that keeps the lane's hierarchy counts 64,922 cells, because
+it cannot merge logic across units, and shows where they lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - scales with ``LANE_MULTIPLIERS``
+   * - multipliers (7 x about 2,280)
+     - 15,935
+     - yes, one each
+   * - operand selects, pair registers of the three stages, shifts and
+       tables (``u_arithmetic`` itself)
+     - 20,630
+     - in part, since every multiplier has its own operand selects
+   * - product groups and single-product adders
+     - 5,067
+     - written for N = 7
+   * - shared accumulate adders (5)
+     - 1,955
+     - no
+   * - accumulators (28 x 48 bits)
+     - 7,150
+     - no
+   * - lookup (hash, slots and pair sums)
+     - 6,716
+     - no
+   * - sum read
+     - 2,576
+     - no
+   * - request buffer
+     - 2,531
+     - no
+   * - map memory and its read muxes
+     - 1,447
+     - no
+   * - configuration, frame control, boundary registers
+     - 905
+     - no
+
+The multipliers and their product stage alone take 21,000 cells, a third
+of the lane, and the operand selects and pair registers, which keep every
+intermediate value for each stage that reads it, take another 20,600. The
+corrected plan is therefore about 57,000 cells a lane after synthesis, and
+57,000 x 4 + 25,700 + 12,200 = about 266,000 for the block, to which scan,
+the clock trees and repair add 10 to 15% in placement. The floorplan
+follows the real areas (see `Floorplan`_).
