@@ -100,7 +100,7 @@ TOP_SYNTH_HOOKS = flow/ndt_engine/blackboxes.tcl
 TOP_FLOORPLAN_HOOKS = $(addprefix flow/ndt_engine/,die.tcl pins.tcl post_floorplan.tcl scan_replace.tcl regions.tcl \
 	macros.tcl pdn.tcl feed_points.tcl)
 TOP_PLACE_GP_HOOKS = flow/ndt_engine/scan_stitch.tcl
-TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/common/post_detail_place.tcl
+TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/ndt_engine/corridor_repeaters.tcl flow/common/post_detail_place.tcl
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl

@@ -457,6 +457,26 @@ def lane_rows(lanes, dbu):
     return ordered[:2], ordered[2:]
 
 
+# Repeaters split a trunk into several nets, so each lane pin's net is
+# followed back through buffers and inverters to the net that starts the
+# trunk, and trunks are counted instead of nets.
+def trunk_root(net, limit=64):
+    for _ in range(limit):
+        if net.getBTerms():
+            return net
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            return net
+        inst = driver.getInst()
+        if inst.getMaster().isBlock() or not is_buffer(inst.getMaster()):
+            return net
+        source = signal_input(inst)
+        if source is None or source.getNet() is None:
+            return None
+        net = source.getNet()
+    return None
+
+
 def check_corridor(report, block, lanes, dbu):
     if len(lanes) != 4:
         report.result("corridor", False, f"{len(lanes)} lane instances, 4 needed")
@@ -464,7 +484,8 @@ def check_corridor(report, block, lanes, dbu):
     south, north = lane_rows(lanes, dbu)
     bottom = max(rect(inst.getBBox(), dbu).y1 for inst in south)
     top = min(rect(inst.getBBox(), dbu).y0 for inst in north)
-    trunk = set()
+    nets = set()
+    trunks = set()
     for inst in lanes:
         for iterm in inst.getITerms():
             net = iterm.getNet()
@@ -473,10 +494,16 @@ def check_corridor(report, block, lanes, dbu):
                 continue
             if pin == "core_clk":
                 continue
-            trunk.add(net.getId())
-    needed = len(trunk) / TRUNK_TRACKS_PER_UM
-    report.result("corridor", top - bottom >= needed,
-                  f"{top - bottom:.2f} um between the lane rows, {len(trunk)} trunk nets need {needed:.2f} um")
+            root = trunk_root(net)
+            if root is None:
+                report.result("corridor", False, f"{inst.getName()}/{pin} cannot be followed back to its trunk")
+                return
+            nets.add(net.getId())
+            trunks.add(root.getId())
+    needed = len(trunks) / TRUNK_TRACKS_PER_UM
+    report.result("corridor", bool(trunks) and top - bottom >= needed,
+                  f"{top - bottom:.2f} um between the lane rows, {len(trunks)} trunks "
+                  f"({len(nets)} nets at the lane pins) need {needed:.2f} um")
 
 
 def check_channels(report, block, dbu, partitions, lanes, macros):

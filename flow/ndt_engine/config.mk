@@ -75,6 +75,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1400 240}
 # global placement, and setup is repaired on the legal placement with a
 # margin for the tree.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# The corridor's long nets get repeaters at a planned pitch on the global
+# placement, before repair sizes their drivers.
+export PRE_RESIZE_TCL = $(TOP_FLOW)/corridor_repeaters.tcl
 export SLEW_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = flow/common/post_detail_place.tcl
 export PLACE_SETUP_MARGIN = 40
