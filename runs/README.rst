@@ -139,3 +139,11 @@ the global router's total, and area is the placed standard-cell area.
      - not routed (front end 0 at global route)
      - not routed
      - lane 8,293, front end 3,742
+   * - `engine-corridor-trial <engine-corridor-trial.rst>`_
+     - global route of the top with planned corridor repeaters, scratch
+     - +0.8 (global route)
+     - not recorded
+     - +15.2 (global route)
+     - 0
+     - not routed
+     - not recorded
