@@ -29,6 +29,12 @@ proc report_eco { label } {
     slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
 }
 
+# The global routes are estimated before the extraction is read, so that
+# the resizer has a source of its own for the nets that it changes. Without
+# one it times them with wire load models (EST-0027). The extraction then
+# replaces the estimate on every net.
+source $::env(FASTROUTE_TCL)
+estimate_parasitics -global_routing
 extract_routed $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_eco before
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
@@ -42,12 +48,12 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Slew first, then setup, then hold, each against the extracted wires of
-# the nets that the repair has not touched. The margins cover the gap
-# between this extraction and sign-off's.
+# the nets that the repair has not touched and the global routes of those
+# that it has. The margins cover the gap between this extraction and
+# sign-off's.
 set setup_margin 10
 set hold_margin 10
 remove_fillers
-source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
