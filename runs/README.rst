@@ -147,3 +147,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - not routed
      - not recorded
+   * - `frontend-eco-route-trial <frontend-eco-route-trial.rst>`_
+     - ECO repair and route of a copy of the front end, to GDS
+     - +163.2 (flow)
+     - 0 (flow)
+     - +12.0 (flow)
+     - 0
+     - 0 router violations; V1.M2.EN.2 0
+     - not recorded
