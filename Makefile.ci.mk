@@ -1,10 +1,17 @@
 CI_OUT ?= build/ci
-CI_CORES ?= 8
 CI_MUTANTS ?= 1
 ODB_PYTHON ?= openroad -python -no_splash
 
 comma := ,
-CI_BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_BENCH_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+# CORES
+# The lane keeps its own thread count, so that CI places it as the build
+# does. The short steps take one core and the bench takes the rest.
+CI_CORES ?= 15
+CI_LANE_CORES ?= $(ndt_lane_CORES)
+CI_SIDE_CORES ?= 1
+CI_BENCH_CORES ?= $(shell expr $(CI_CORES) - $(CI_LANE_CORES) - $(CI_SIDE_CORES))
 
 # DATABASES AND NETLISTS
 CI_LANE_PLACED ?= build/ndt_lane/3_3_place_gp.odb
@@ -12,27 +19,68 @@ CI_FRONTEND_NETLIST ?= build/ndt_frontend/1_2_yosys.v
 CI_ENGINE_NETLIST ?= build/ndt_engine/1_2_yosys.v
 
 # STEPS
-# Expected times on 8 cores: lock 5 s, bench 3 min (mutants add about 8 min),
-# lane synthesis and placement 10 min, early checks 1 min on the lane and
-# 3 min each on the front end and the top with their syntheses, floorplan
-# check 20 s, model 5 s, proof 5 s.
+# Three groups run side by side: the lane's flow with the checks on its
+# placed database, the bench with coverage and mutants, and the short
+# steps. The steps of a group run in turn.
+CI_SIDE_STEPS := ci-lock ci-model ci-proof ci-early-ndt_frontend ci-early-ndt_engine
 CI_STEPS := ci-lock ci-bench ci-lane-place \
 	ci-early-ndt_lane ci-early-ndt_frontend ci-early-ndt_engine \
 	ci-floorplan-ndt_lane ci-model ci-proof
+CI_LOGS = $(CI_OUT)/logs
 
 .PHONY: ci $(CI_STEPS)
 
+# Each step writes its own log, which is printed whole when the step ends,
+# under a lock so that the groups do not interleave. A step that is not run
+# because the one before it failed counts as failed.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@if ! [ "$(CI_BENCH_CORES)" -ge 1 ] 2>/dev/null; then \
+		echo "CI_CORES=$(CI_CORES) leaves no core for the bench beside CI_LANE_CORES=$(CI_LANE_CORES) and CI_SIDE_CORES=$(CI_SIDE_CORES)"; \
+		echo "0 passed, 1 failed"; \
+		exit 1; \
+	fi; \
+	echo "cores: lane $(CI_LANE_CORES), bench $(CI_BENCH_CORES), short steps $(CI_SIDE_CORES)"; \
+	rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	begin=$$(date +%s); \
+	step() { \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then \
-			passed=$$((passed + 1)); verdict=passed; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$1 > $(CI_LOGS)/$$1.log 2>&1; then \
+			verdict=passed; \
 		else \
-			failed=$$((failed + 1)); verdict=failed; \
+			verdict=failed; \
 		fi; \
-		echo "$$step $$verdict after $$(( $$(date +%s) - start )) s"; \
-		[ $$failed -eq 0 ] || break; \
+		end=$$(date +%s); \
+		line="$$1 $$verdict after $$((end - start)) s, from $$((start - begin)) s to $$((end - begin)) s"; \
+		echo "$$line" > $(CI_LOGS)/$$1.verdict; \
+		( flock 9; echo "### $$1"; cat $(CI_LOGS)/$$1.log; echo "$$line" ) 9> $(CI_LOGS)/print.lock; \
+		[ $$verdict = passed ]; \
+	}; \
+	skip() { \
+		echo "$$1 failed, not run since $$2 failed" > $(CI_LOGS)/$$1.verdict; \
+		( flock 9; cat $(CI_LOGS)/$$1.verdict ) 9> $(CI_LOGS)/print.lock; \
+	}; \
+	( \
+		if step ci-lane-place; then \
+			step ci-early-ndt_lane; \
+			step ci-floorplan-ndt_lane; \
+		else \
+			skip ci-early-ndt_lane ci-lane-place; \
+			skip ci-floorplan-ndt_lane ci-lane-place; \
+		fi \
+	) & \
+	step ci-bench & \
+	( for side in $(CI_SIDE_STEPS); do step $$side; done ) & \
+	wait; \
+	echo "### summary after $$(( $$(date +%s) - begin )) s"; \
+	passed=0; failed=0; \
+	for name in $(CI_STEPS); do \
+		if grep -q "^$$name passed " $(CI_LOGS)/$$name.verdict 2>/dev/null; then \
+			passed=$$((passed + 1)); \
+			cat $(CI_LOGS)/$$name.verdict; \
+		else \
+			failed=$$((failed + 1)); \
+			cat $(CI_LOGS)/$$name.verdict 2>/dev/null || echo "$$name failed, no verdict"; \
+		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -41,21 +89,21 @@ ci-lock:
 	signoff lock
 
 ci-bench:
-	signoff run signoff/ndt_engine.toml --only $(CI_BENCH_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/bench
+	signoff run signoff/ndt_engine.toml --only $(CI_BENCH_CHECKS) -j $(CI_BENCH_CORES) --out $(CI_OUT)/bench
 
 ci-lane-place:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-place-gp ndt_lane_CORES=$(CI_CORES)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lane-place-gp ndt_lane_CORES=$(CI_LANE_CORES)
 
 ci-early-ndt_lane:
-	signoff run signoff/ndt_lane.toml --early $(CI_LANE_PLACED) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_lane
+	signoff run signoff/ndt_lane.toml --early $(CI_LANE_PLACED) -j $(CI_LANE_CORES) --out $(CI_OUT)/early_ndt_lane
 
 ci-early-ndt_frontend:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frontend-synth ndt_frontend_CORES=$(CI_CORES)
-	signoff run signoff/ndt_frontend.toml --early $(CI_FRONTEND_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_frontend
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) frontend-synth ndt_frontend_CORES=$(CI_SIDE_CORES)
+	signoff run signoff/ndt_frontend.toml --early $(CI_FRONTEND_NETLIST) -j $(CI_SIDE_CORES) --out $(CI_OUT)/early_ndt_frontend
 
 ci-early-ndt_engine:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-netlist TOP_CORES=$(CI_CORES)
-	signoff run signoff/ndt_engine.toml --early $(CI_ENGINE_NETLIST) -j $(CI_CORES) --out $(CI_OUT)/early_ndt_engine
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-netlist TOP_CORES=$(CI_SIDE_CORES)
+	signoff run signoff/ndt_engine.toml --early $(CI_ENGINE_NETLIST) -j $(CI_SIDE_CORES) --out $(CI_OUT)/early_ndt_engine
 
 ci-floorplan-ndt_lane:
 	$(ODB_PYTHON) scripts/check_floorplan.py ndt_lane $(CI_LANE_PLACED)

@@ -285,7 +285,21 @@ def is_fill(master):
     return master.isFiller() or re.match(r"^(FILLER|DECAP)", master.getName()) is not None
 
 
-def check_utilization(report, block, dbu, target):
+# The outline is sized so that the routed design reaches the target. A
+# placed database holds the synthesized cells and few more, so it is held to
+# the target over the growth that sizes the outline (OUTLINE_GROWTH).
+def outline_growth(level):
+    config = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", level, "config.mk")
+    if not os.path.isfile(config):
+        return None
+    for line in open(config):
+        match = re.match(r"^export\s+OUTLINE_GROWTH\s*=\s*([0-9.]+)\s*$", line)
+        if match:
+            return float(match.group(1))
+    return None
+
+
+def check_utilization(report, block, dbu, target, growth=1.0):
     core = rect(block.getCoreArea(), dbu)
     cells = 0.0
     macros = 0.0
@@ -300,9 +314,11 @@ def check_utilization(report, block, dbu, target):
         report.result("utilization", False, f"no free core area or no cells (core {core.area():.0f} um2)")
         return
     value = 100 * cells / free
-    report.result("utilization", abs(value - target) <= UTILIZATION_TOLERANCE,
+    goal = target / growth
+    stage = "" if growth == 1.0 else f" before the tree ({target:.0f} routed, over a growth of {growth:.2f})"
+    report.result("utilization", abs(value - goal) <= UTILIZATION_TOLERANCE,
                   f"{value:.1f}% ({cells:.0f} um2 of cells in {free:.0f} um2 of core without macros), "
-                  f"target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+                  f"target {goal:.1f} +- {UTILIZATION_TOLERANCE:.0f}{stage}")
 
 
 def check_layers(report, block, tech, dbu, name):
@@ -758,7 +774,11 @@ def main():
     check_chains(report, block, target["chains"])
 
     if target["kind"] == "partition":
-        check_utilization(report, block, dbu, target["utilization"])
+        growth = 1.0 if args.final else outline_growth(args.level)
+        if growth is None:
+            report.result("utilization", False, f"no OUTLINE_GROWTH in flow/{args.level}/config.mk")
+        else:
+            check_utilization(report, block, dbu, target["utilization"], growth)
         check_partition_pins(report, block, die, dbu, target["bus_pins"], target["corridor_edge"])
         return report.finish()
 

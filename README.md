@@ -35,7 +35,7 @@ Figures come from the whole passes of every level (runs lane-base-full-pass, rep
 make ci
 ```
 
-This runs the lock and bench checks of `signoff`, the lane's flow through placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test and the proof of the front end's operand selects. A fresh clone took 26 minutes with `CI_CORES=8` (1,587 s) and 45 minutes with `CI_CORES=4` (2,669 s), most of it in the lane's synthesis and global placement (20 minutes) and the bench with its mutants (15 minutes).
+This runs the lock, bench, coverage and mutant checks of `signoff`, the lane's flow through global placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test and the proof of the front end's operand selects. The steps run in three groups side by side on the `CI_CORES` cores (default 15). The lane's flow and the two checks on its placed database run at the lane's thread count (8), the bench takes the rest (6), and the short steps run in turn on one core. Each step's log is printed whole when the step ends, and the closing lines give each step's verdict and times and the number of steps that passed and failed. A step whose input failed is not run and counts as failed. A fresh clone took 20 minutes (1,196 s) while other flows kept the machine at a load average of 9 to 21; the lane's synthesis and placement set that length (1,095 s), and the bench with coverage and mutants took 627 s.
 
 ## Build
 
