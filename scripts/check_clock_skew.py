@@ -1,11 +1,15 @@
 import argparse
+import concurrent.futures
 import csv
 import json
 import os
+import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_report import PENDING, ROOT, CheckError, Report, clock_period_ns, error, read_toml  # noqa: E402
+from flat_timing import liberty_files  # noqa: E402
 
 CHECK = "clock-skew"
 TOP = "ndt_engine"
@@ -18,6 +22,69 @@ CLOCK = "core_clk"
 # between the top's mean and each partition's.
 SKEW_FRACTION = 0.05
 SKEW_FLOOR_NS = 0.030
+
+# INSERTION INSIDE A PARTITION
+# The partition's sign-off mean counts the BUFx2 that its SDC puts on
+# core_clk, about 50 ps at the slow corner with its slow edge, while in the
+# flat run the top's tree drives that pin. Each partition is therefore timed
+# again from the netlist and SPEF that the flat run reads, with its own SDC
+# but without a driving cell on the clock port, and the mean comes from the
+# same mean_clock_arrival that sign-off uses.
+INSIDE_TCL = r"""
+proc fail {text} {
+    puts "SKEW ERROR: $text"
+    exit 1
+}
+foreach name {SKEW_LIBERTY SKEW_NETLIST SKEW_MODULE SKEW_SPEF SKEW_SDC SIGNOFF_MODE} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "environment variable $name is not set"
+    }
+}
+foreach path [concat $::env(SKEW_LIBERTY) [list $::env(SKEW_NETLIST) $::env(SKEW_SPEF) $::env(SKEW_SDC)]] {
+    if {![file isfile $path]} {
+        fail "missing file $path"
+    }
+}
+foreach library $::env(SKEW_LIBERTY) {
+    read_liberty $library
+}
+read_verilog $::env(SKEW_NETLIST)
+if {[catch {link_design $::env(SKEW_MODULE)} message]} {
+    fail "link_design: $message"
+}
+if {[catch {read_spef $::env(SKEW_SPEF)} message] || $message eq "0"} {
+    fail "read_spef $::env(SKEW_SPEF) failed: $message"
+}
+
+rename set_driving_cell set_port_driving_cell
+proc set_driving_cell {args} {
+    set kept {}
+    foreach object [lindex $args end] {
+        if {[catch {get_full_name $object} name]} {
+            set name $object
+        }
+        if {$name ne $::env(SKEW_CLOCK)} {
+            lappend kept $object
+        }
+    }
+    if {[llength $kept]} {
+        set_port_driving_cell {*}[lrange $args 0 end-1] $kept
+    }
+}
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(SKEW_SDC)} message]} {
+    fail "read_sdc: $message"
+}
+if {[info commands mean_clock_arrival] eq ""} {
+    fail "$::env(SKEW_SDC) defines no mean_clock_arrival"
+}
+set mean [sta::time_ui_sta [mean_clock_arrival $::env(SKEW_CLOCK)]]
+if {$mean <= 0} {
+    fail "no propagated arrival of $::env(SKEW_CLOCK) at any register"
+}
+puts [format "SKEW MEAN %.6f" [expr {$mean * 1e9}]]
+exit 0
+"""
 
 
 def arrival(run, mode, corner):
@@ -33,6 +100,37 @@ def arrival(run, mode, corner):
     if not isinstance(figures.get(key), (int, float)):
         raise CheckError(f"{path} has no figure {key}, so the run did not measure its clock")
     return float(figures[key])
+
+
+def inside_insertion(args, module, run, mode, corner, liberty):
+    folder = os.path.join(args.out, f"{module}_{mode}_{corner}")
+    os.makedirs(folder, exist_ok=True)
+    script = os.path.join(folder, "inside.tcl")
+    with open(script, "w") as handle:
+        handle.write(INSIDE_TCL)
+    environment = dict(os.environ)
+    environment.update({
+        "SIGNOFF_MODE": mode,
+        "SKEW_CLOCK": CLOCK,
+        "SKEW_MODULE": module,
+        "SKEW_LIBERTY": " ".join(liberty),
+        "SKEW_NETLIST": os.path.abspath(os.path.join(run, "layout", "final.v")),
+        "SKEW_SPEF": os.path.abspath(os.path.join(run, "parasitics", f"{corner}.spef")),
+        "SKEW_SDC": os.path.abspath(os.path.join(args.constraints, f"{module}.sdc")),
+    })
+    log = os.path.join(folder, "sta.log")
+    with open(log, "w") as handle:
+        status = subprocess.run(["sta", "-no_splash", "-threads", str(args.threads), "-exit", script],
+                                cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+    with open(log) as handle:
+        text = handle.read()
+    failure = re.search(r"^SKEW ERROR: (.*)$", text, re.M)
+    if failure:
+        raise CheckError(f"{module} {mode} {corner}: {failure.group(1)} (log {log})")
+    found = re.search(r"^SKEW MEAN ([0-9.eE+-]+)$", text, re.M)
+    if status != 0 or found is None:
+        raise CheckError(f"{module} {mode} {corner}: sta ended with status {status} before its mean (log {log})")
+    return float(found.group(1))
 
 
 # The top tree's latency at each partition's clock pin, as the flat timing
@@ -66,8 +164,13 @@ def main():
     for level in (TOP,) + PARTITIONS:
         parser.add_argument(f"--{level}", default=f"build/signoff/{level}", help=f"sign-off run folder of {level}")
     parser.add_argument("--flat", default="build/checks/flat_timing", help="output folder of the flat timing run")
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"),
+                        help="folder of the partitions' SDC files")
+    parser.add_argument("--out", default="build/checks/clock_skew", help="folder for the partitions' timing sessions")
     parser.add_argument("--mode", action="append", choices=("func", "shift"))
     parser.add_argument("--corner", action="append", choices=("SS", "TT", "FF"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--pending", default=PENDING)
     args = parser.parse_args()
     report = Report(CHECK, args.pending)
@@ -77,16 +180,25 @@ def main():
     rows = []
     try:
         limits = read_toml(os.path.join(ROOT, "signoff", f"{TOP}.limits.toml"))
+        for module in PARTITIONS:
+            if not os.path.isdir(getattr(args, module)):
+                raise CheckError(f"missing run folder {getattr(args, module)}")
+        sessions = [(module, mode, corner) for module in PARTITIONS for mode in modes for corner in corners]
+        libraries = {corner: liberty_files(corner) for corner in corners}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = {session: pool.submit(inside_insertion, args, session[0], getattr(args, session[0]),
+                                            session[1], session[2], libraries[session[2]])
+                       for session in sessions}
+            inside = {session: future.result() for session, future in futures.items()}
         for mode in modes:
             period = clock_period_ns(limits, CLOCK, mode)
             bar = max(SKEW_FRACTION * period, SKEW_FLOOR_NS)
             for corner in corners:
                 top_mean = arrival(getattr(args, TOP), mode, corner)
-                inside = {module: arrival(getattr(args, module), mode, corner) for module in PARTITIONS}
                 pins = pin_latencies(os.path.join(args.flat, f"{mode}_{corner}"))
                 for instance, (module, early, late) in sorted(pins.items()):
                     rows.append((mode, corner, bar, top_mean, instance, (early + late) / 2, late - early,
-                                 inside[module]))
+                                 inside[(module, mode, corner)]))
     except CheckError as problem:
         return error(CHECK, str(problem))
 

@@ -69,33 +69,181 @@ proc clock_arrival {pin_name corner} {
     return [expr {[dict get $arrivals core_clk $corner] * 1e12}]
 }
 
-proc report_partition_skew {} {
-    foreach corner {slow fast} {
-        set top_mean [mean_clock_arrival core_clk $corner]
-        foreach entry $::partition_clock_pins {
-            set inst [[lindex $entry 0] getInst]
-            set arrival [clock_arrival [$inst getName]/core_clk $corner]
-            set insertion [partition_insertion $::env([string toupper $corner]_LIB_FILES) [[$inst getMaster] getName]]
-            puts [format "post_cts: %-4s %-10s pin %6.1f ps, registers %6.1f ps, top registers %6.1f ps, skew %+6.1f ps" \
-                $corner [$inst getName] $arrival [expr {$arrival + $insertion}] $top_mean \
-                [expr {$arrival + $insertion - $top_mean}]]
+# Slowest rising clock slew at a pin over the corners, in ps
+proc clock_slew {pin_name} {
+    return [get_property [sta::get_port_pin_error pin $pin_name] slew_max_rise]
+}
+
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin $corner]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# CLOCK WIRES
+# The tree was sized for M5, but the routed clock nets of run
+# engine-base-second-pass lie mostly on M6 and M7. Against that run's
+# extraction, the estimate from placement put its registers 27 ps late
+# with M5 and 6 ps early with M6 (12.6 ps rms over 3,480 clock pins), so
+# the taps are chosen with M6. No wire of a feed is long, which is where
+# the estimate fails: it put the old 215 to 277 um taps 100 to 130 ps late
+# with either layer.
+# FREE SPACE
+# Feed buffers stand only in cells of a 5 um grid that hold rows and lie
+# off every block and blockage, so a chain bends around the partitions and
+# SRAMs instead of being legalized off them.
+proc build_grid {block} {
+    global grid_step grid_free
+    set grid_step [expr {5 * [$block getDbUnitsPerMicron]}]
+    set half [expr {$grid_step / 2}]
+    array unset grid_free
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set first [expr {([$box yMin] - $half + $grid_step - 1) / $grid_step}]
+        for {set j $first} {$j * $grid_step + $half < [$box yMax]} {incr j} {
+            for {set i [expr {([$box xMin] - $half + $grid_step - 1) / $grid_step}]} \
+                {$i * $grid_step + $half < [$box xMax]} {incr i} {
+                set grid_free($i,$j) 1
+            }
+        }
+    }
+    set halo [expr {[$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend boxes [$blockage getBBox]
+    }
+    foreach box $boxes {
+        set i0 [expr {max(0, ([$box xMin] - $halo - $half) / $grid_step)}]
+        set j0 [expr {max(0, ([$box yMin] - $halo - $half) / $grid_step)}]
+        for {set i $i0} {$i * $grid_step + $half <= [$box xMax] + $halo} {incr i} {
+            for {set j $j0} {$j * $grid_step + $half <= [$box yMax] + $halo} {incr j} {
+                set x [expr {$i * $grid_step + $half}]
+                set y [expr {$j * $grid_step + $half}]
+                if {$x >= [$box xMin] - $halo && $y >= [$box yMin] - $halo} {
+                    unset -nocomplain grid_free($i,$j)
+                }
+            }
         }
     }
 }
 
-# CLOCK TAPS
-# A clock pin that the tree builder left alone is fed by a BUFx12 of its
-# own, placed at a tap: a pin of the ungated core_clk tree (a buffer's
-# input or output or a register's clock pin) whose arrival plus the buffer
-# (25 ps) and its wire (0.001 ps per square um of length) comes closest to
-# the pin's target at the slow corner. Taps within 40 um are tried first,
-# then within 80 and 160 um, so that the wire stays short and its
-# estimate good. Each pass measures the pins and corrects their targets by
-# the error, until every pin is within 8 ps or after three passes.
+proc grid_cell {x y} {
+    global grid_step
+    return [list [expr {$x / $grid_step}] [expr {$y / $grid_step}]]
+}
+
+# The free cell nearest to a point, within 50 um
+proc free_cell_near {x y} {
+    global grid_free
+    lassign [grid_cell $x $y] i0 j0
+    for {set radius 0} {$radius <= 10} {incr radius} {
+        for {set di -$radius} {$di <= $radius} {incr di} {
+            foreach dj [lsort -unique [list [expr {$radius - abs($di)}] [expr {abs($di) - $radius}]]] {
+                if {[info exists grid_free([expr {$i0 + $di}],[expr {$j0 + $dj}])]} {
+                    return [list [expr {$i0 + $di}] [expr {$j0 + $dj}]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+# Steps through free cells from a pin to every cell it reaches
+proc distance_field {x y} {
+    global grid_free
+    set start [free_cell_near $x $y]
+    if {![llength $start]} {
+        error "post_cts: no free cell within 50 um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+    }
+    set distance [dict create [join $start ,] 0]
+    set frontier [list $start]
+    while {[llength $frontier]} {
+        set next {}
+        foreach cell $frontier {
+            lassign $cell i j
+            set steps [dict get $distance $i,$j]
+            foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+                set key [expr {$i + $di}],[expr {$j + $dj}]
+                if {[info exists grid_free($key)] && ![dict exists $distance $key]} {
+                    dict set distance $key [expr {$steps + 1}]
+                    lappend next [list [expr {$i + $di}] [expr {$j + $dj}]]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $distance
+}
+
+# Steps from a tap to the pin's field, or -1 where the field does not reach
+proc tap_steps {distance x y} {
+    lassign [grid_cell $x $y] i j
+    foreach {di dj} {0 0 1 0 -1 0 0 1 0 -1} {
+        set key [expr {$i + $di}],[expr {$j + $dj}]
+        if {[dict exists $distance $key]} {
+            return [dict get $distance $key]
+        }
+    }
+    return -1
+}
+
+# Cells from a tap down the field to the pin, bending as little as possible
+proc field_path {distance x y} {
+    lassign [grid_cell $x $y] i j
+    foreach {di dj} {0 0 1 0 -1 0 0 1 0 -1} {
+        if {[dict exists $distance [expr {$i + $di}],[expr {$j + $dj}]]} {
+            incr i $di
+            incr j $dj
+            break
+        }
+    }
+    set path [list [list $i $j]]
+    set direction {0 0}
+    while {[dict get $distance $i,$j] > 0} {
+        set steps [dict get $distance $i,$j]
+        foreach {di dj} [concat $direction {1 0 -1 0 0 1 0 -1}] {
+            set key [expr {$i + $di}],[expr {$j + $dj}]
+            if {[dict exists $distance $key] && [dict get $distance $key] == $steps - 1} {
+                set direction [list $di $dj]
+                incr i $di
+                incr j $dj
+                break
+            }
+        }
+        lappend path [list $i $j]
+    }
+    return $path
+}
+
+# CLOCK FEEDS
+# A clock pin that the tree builder left alone is fed by a chain of BUFx16f
+# from a tap: a pin of the ungated core_clk tree (a buffer's input or
+# output or a register's clock pin). The first buffer stands at the tap and
+# the last beside the clock pin, with at most feed_spacing of wire between
+# two, so every edge on the way stays sharp. The tap is the one whose
+# arrival plus the chain's delay comes closest to the pin's target at the
+# slow corner. The chain's delay is fitted to a + b * length over the feeds
+# of the last pass, and each pin keeps its own rest. Buffers 150 um apart
+# gave a 105 ps edge at the typical corner once the feed was routed, so
+# they stand at most 100 um apart.
+set ::feed_spacing 100
+set ::feed_master BUFx16f_ASAP7_75t_L
+
+proc feed_name {name} {
+    return clkfeed_[regsub -all {[^A-Za-z0-9]+} $name _]
+}
+
 proc core_taps {block} {
     set taps {}
     foreach net [$block getNets] {
-        if {[string match clktap_* [$net getName]]} continue
+        if {[string match clkfeed_* [$net getName]]} continue
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -104,9 +252,8 @@ proc core_taps {block} {
         if {[clock_root $net] ne {core_clk 0}} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set pin_name [$inst getName]/[[$iterm getMTerm] getName]
             lassign [$inst getLocation] x y
-            lappend taps [list $net $x $y [clock_arrival $pin_name slow]]
+            lappend taps [list $net $x $y [clock_arrival [$inst getName]/[[$iterm getMTerm] getName] slow]]
         }
     }
     if {![llength $taps]} {
@@ -115,78 +262,147 @@ proc core_taps {block} {
     return $taps
 }
 
-proc place_tap {block taps pin name target {best ""}} {
-    set box [$pin getBBox]
-    foreach radius [expr {$best eq "" ? {40 80 160 1000} : {}}] {
-        set best ""
-        foreach tap $taps {
-            lassign $tap net tap_x tap_y arrival
-            set length [expr {(abs($tap_x - [$box xCenter]) + abs($tap_y - [$box yCenter])) / 1000.0}]
-            if {$length > $radius} continue
-            set error [expr {abs($arrival + 25 + 0.001 * $length * $length - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $tap
-                set best_error $error
-            }
-        }
-        if {$best ne "" && $best_error <= 10} break
+proc remove_feed {block pin name} {
+    $pin disconnect
+    set prefix [feed_name $name]
+    for {set index 0} {[set buffer [$block findInst ${prefix}_$index]] ne "NULL"} {incr index} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy [$block findNet ${prefix}_${index}_net]
     }
-    lassign $best net tap_x tap_y
-    set buffer [$block findInst clktap_$name]
-    if {$buffer eq "NULL"} {
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clktap_$name]
-        set output [odb::dbNet_create $block clktap_${name}_net]
-        [$buffer findITerm Y] connect $output
-        $pin disconnect
-        $pin connect $output
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer setLocation $tap_x $tap_y
-    $buffer setPlacementStatus PLACED
-    return $best
 }
 
-# feeds is a list of {pin name target}. Each pin keeps the tap of its best
-# pass.
+# Builds the chain along the field's path from the tap and returns its
+# length in um and its number of buffers
+proc build_feed {block pin name tap distance} {
+    global grid_step feed_spacing feed_master
+    lassign $tap net tap_x tap_y
+    remove_feed $block $pin $name
+    set path [field_path $distance $tap_x $tap_y]
+    set last [expr {[llength $path] - 1}]
+    set step_um [expr {$grid_step / double([$block getDbUnitsPerMicron])}]
+    set count [expr {$last * $step_um <= 10 ? 1 : int(ceil($last * $step_um / $feed_spacing)) + 1}]
+    set master [[ord::get_db] findMaster $feed_master]
+    set prefix [feed_name $name]
+    set half [expr {$grid_step / 2}]
+    set driver_net $net
+    for {set index 0} {$index < $count} {incr index} {
+        set position [expr {$count == 1 ? 0 : round(double($index) * $last / ($count - 1))}]
+        lassign [lindex $path $position] i j
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        $buffer setLocation [expr {$i * $grid_step + $half - [$master getWidth] / 2}] [expr {$j * $grid_step + $half}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $driver_net
+        set driver_net [odb::dbNet_create $block ${prefix}_${index}_net]
+        $driver_net setSigType CLOCK
+        [$buffer findITerm Y] connect $driver_net
+    }
+    $pin connect $driver_net
+    return [list [expr {$last * $step_um}] $count]
+}
+
+# feeds is a list of {pin name target}
 proc feed_from_taps {block feeds} {
-    set offsets [lrepeat [llength $feeds] 0.0]
-    set best [lrepeat [llength $feeds] {}]
     set taps [core_taps $block]
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    set fields {}
+    foreach feed $feeds {
+        set box [[lindex $feed 0] getBBox]
+        lappend fields [distance_field [$box xCenter] [$box yCenter]]
+    }
+    set fit_a 25.0
+    set fit_b 0.45
+    set rests [lrepeat [llength $feeds] 0.0]
+    set best [lrepeat [llength $feeds] {}]
+    for {set pass 1} {$pass <= 4} {incr pass} {
         set chosen {}
-        foreach feed $feeds offset $offsets {
+        foreach feed $feeds distance $fields rest $rests {
             lassign $feed pin name target
-            lappend chosen [place_tap $block $taps $pin $name [expr {$target + $offset}]]
+            set choice ""
+            foreach tap $taps {
+                set steps [tap_steps $distance [lindex $tap 1] [lindex $tap 2]]
+                if {$steps < 0} continue
+                set length [expr {5.0 * $steps}]
+                set error [expr {abs([lindex $tap 3] + $fit_a + $fit_b * $length + $rest - $target)}]
+                set score [expr {$error + 0.02 * $length}]
+                if {$choice eq "" || $score < $choice_score} {
+                    set choice $tap
+                    set choice_score $score
+                }
+            }
+            if {$choice eq ""} {
+                error "post_cts: no tap reaches $name through free space"
+            }
+            lappend chosen [concat $choice [build_feed $block $pin $name $choice $distance]]
         }
+        detailed_placement
         estimate_parasitics -placement
+
+        # Measure, refit the chain delay and keep each pin's best pass
         set worst 0.0
-        set next {}
+        set samples {}
         set kept {}
-        foreach feed $feeds offset $offsets tap $chosen previous $best {
+        foreach feed $feeds tap $chosen previous $best {
             lassign $feed pin name target
-            set error [expr {[clock_arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] slow] - $target}]
-            puts [format "post_cts: pass %d %s/%s from %s, %+.1f ps from its target %.1f ps" \
-                $pass [[$pin getInst] getName] [[$pin getMTerm] getName] [[lindex $tap 0] getName] $error $target]
+            lassign $tap net tap_x tap_y tap_arrival length count
+            set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+            set arrival [clock_arrival $pin_name slow]
+            set error [expr {$arrival - $target}]
+            lappend samples [list $length [expr {$arrival - $tap_arrival}]]
+            puts [format "post_cts: pass %d %s from %s over %.0f um and %d buffers, %+.1f ps from its target %.1f ps, slew %.1f ps" \
+                $pass $pin_name [$net getName] $length $count $error $target [clock_slew $pin_name]]
             set worst [expr {max($worst, abs($error))}]
-            lappend next [expr {$offset - $error}]
             if {$previous eq "" || abs($error) < abs([lindex $previous 0])} {
                 lappend kept [list $error $tap]
             } else {
                 lappend kept $previous
             }
         }
-        set offsets $next
         set best $kept
-        if {$worst <= 8} return
+        if {$worst <= 5} return
+        lassign [fit_line $samples $fit_a $fit_b] fit_a fit_b
+        set rests {}
+        foreach sample $samples {
+            lassign $sample length delay
+            lappend rests [expr {$delay - $fit_a - $fit_b * $length}]
+        }
+        puts [format "post_cts: chain delay %.1f ps + %.3f ps/um" $fit_a $fit_b]
     }
-    foreach feed $feeds choice $best {
+
+    # Rebuild the best pass of each pin
+    foreach feed $feeds choice $best distance $fields {
         lassign $feed pin name target
-        place_tap $block {} $pin $name $target [lindex $choice 1]
-        puts [format "post_cts: %s/%s keeps the tap %s, %+.1f ps from its target" \
-            [[$pin getInst] getName] [[$pin getMTerm] getName] [[lindex $choice 1 0] getName] [lindex $choice 0]]
+        lassign $choice error tap
+        build_feed $block $pin $name [lrange $tap 0 3] $distance
+        puts [format "post_cts: %s keeps the tap %s, %+.1f ps from its target" $name [[lindex $tap 0] getName] $error]
     }
+    detailed_placement
     estimate_parasitics -placement
+}
+
+# Least squares of delay against length, or the intercept alone when the
+# lengths hardly differ
+proc fit_line {samples a b} {
+    set count [llength $samples]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sample $samples {
+        lassign $sample x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set mean_x [expr {$sum_x / $count}]
+    set mean_y [expr {$sum_y / $count}]
+    set sxx 0.0
+    set sxy 0.0
+    foreach sample $samples {
+        lassign $sample x y
+        set sxx [expr {$sxx + ($x - $mean_x) ** 2}]
+        set sxy [expr {$sxy + ($x - $mean_x) * ($y - $mean_y)}]
+    }
+    if {$sxx < 100.0 * $count} {
+        return [list [expr {$mean_y - $b * $mean_x}] $b]
+    }
+    set b [expr {max(0.1, $sxy / $sxx)}]
+    return [list [expr {$mean_y - $b * $mean_x}] $b]
 }
 
 # Removes buffers left without loads, and then their drivers
@@ -225,12 +441,334 @@ proc gated_sinks {gate} {
     return $sinks
 }
 
-proc mean_arrival {pins corner} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [clock_arrival $pin $corner]}]
+# The buffer in front of the deepest net that the clock of every given
+# register passes through
+proc register_tree_root {block pins} {
+    set common {}
+    set first 1
+    foreach pin_name $pins {
+        set inst [$block findInst [string range $pin_name 0 [string last / $pin_name]-1]]
+        set path {}
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            lappend path [$net getName]
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$first} {
+            set common $path
+            set first 0
+        } else {
+            set common [lmap name $common { expr {$name in $path ? $name : [continue]} }]
+        }
     }
-    return [expr {$sum / [llength $pins]}]
+    if {![llength $common]} {
+        error "post_cts: the ungated registers share no clock net below the port"
+    }
+    set root [[[$block findNet [lindex $common 0]] getFirstOutput] getInst]
+    puts "post_cts: the ungated register tree starts at [$root getName]"
+    return $root
+}
+
+# Puts BUFx12 in front of a buffer, one at a time, until the registers'
+# mean has moved by about the delay
+proc delay_tree {block root pins delay} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set start [mean_arrival $pins slow]
+    lassign [$root getLocation] x y
+    for {set count 0} {$count < 8} {incr count} {
+        set moved [expr {[mean_arrival $pins slow] - $start}]
+        if {$moved >= $delay - 12} break
+        set input [$root findITerm A]
+        set net [$input getNet]
+        set buffer [odb::dbInst_create $block $master clkdelay_$count]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $input disconnect
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create $block clkdelay_${count}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm Y] connect $output
+        $input connect $output
+        estimate_parasitics -placement
+    }
+    puts [format "post_cts: %d buffers in front of %s move the registers by %.1f ps" $count [$root getName] $moved]
+}
+
+proc report_feeds {feeds} {
+    foreach corner {slow fast} {
+        set top_mean [mean_clock_arrival core_clk $corner]
+        foreach feed $feeds {
+            lassign $feed pin name target
+            set inst [$pin getInst]
+            set pin_name [$inst getName]/[[$pin getMTerm] getName]
+            set arrival [clock_arrival $pin_name $corner]
+            set line [format "post_cts: %-4s %-48s pin %6.1f ps, slew %5.1f ps" $corner $pin_name $arrival [clock_slew $pin_name]]
+            if {[[$inst getMaster] isBlock] && [$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "core_clk"} {
+                set insertion [partition_insertion $::env([string toupper $corner]_LIB_FILES) [[$inst getMaster] getName]]
+                append line [format ", registers %6.1f ps, top registers %6.1f ps, skew %+6.1f ps" \
+                    [expr {$arrival + $insertion}] $top_mean [expr {$arrival + $insertion - $top_mean}]]
+            }
+            puts $line
+        }
+    }
+}
+
+# LONG TREE NETS
+# The tree builder leaves some nets of its H-tree long and heavily loaded.
+# On the top's placement one branch in the east column spans 56 x 133 um
+# with 15 leaf buffers and a register on it, and its far loads see a 165 ps
+# edge at the slow corner. The placement estimate also misses the detours
+# of the routed nets (a 95 um leaf net read 130 ps at the typical corner
+# after global routing), so a net counts as long where its slowest load
+# sees more than tree_slew_bound or where its pins span more than twice
+# tree_group_span (half perimeter). The loads of a long net are split into
+# groups at most tree_group_span across and of at most tree_group_loads
+# pins, each behind a new buffer at its centre. A net whose loads form one
+# group more than tree_group_span from the driver gets a single repeater
+# half way instead.
+set ::tree_slew_bound 50
+set ::tree_group_span 50
+set ::tree_group_loads 8
+set ::tree_serial 0
+
+proc load_groups {iterms span} {
+    set points {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set open [list $points]
+    set groups {}
+    while {[llength $open]} {
+        set open [lassign $open group]
+        set xs [lmap point $group {lindex $point 1}]
+        set ys [lmap point $group {lindex $point 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $group] <= 1 || ($width + $height <= $span && [llength $group] <= $::tree_group_loads)} {
+            lappend groups $group
+            continue
+        }
+        set group [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $group]
+        set half [expr {[llength $group] / 2}]
+        lappend open [lrange $group 0 $half-1] [lrange $group $half end]
+    }
+    return $groups
+}
+
+proc centre {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+# A new buffer of the given master at x y, driven from input_net, and its
+# output net
+proc tree_buffer {block master prefix input_net x y} {
+    set name ${prefix}_[incr ::tree_serial]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input_net
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
+proc split_long_tree_nets {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set long {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set loads {}
+        set worst 0.0
+        lassign [$driver getAvgXY] found x_min y_min
+        set x_max $x_min
+        set y_max $y_min
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            lassign [$iterm getAvgXY] found x y
+            set x_min [expr {min($x_min, $x)}]
+            set x_max [expr {max($x_max, $x)}]
+            set y_min [expr {min($y_min, $y)}]
+            set y_max [expr {max($y_max, $y)}]
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "NULL"} {
+                set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+            }
+        }
+        set span [expr {($x_max - $x_min + $y_max - $y_min) / double($dbu)}]
+        if {[llength $loads] && ($worst > $::tree_slew_bound || $span > 2 * $::tree_group_span)} {
+            lappend long [list $net $driver $loads $worst $span]
+        }
+    }
+    foreach entry $long {
+        lassign $entry net driver loads worst span
+        set master [[$driver getInst] getMaster]
+        set groups [load_groups $loads [expr {$::tree_group_span * $dbu}]]
+        if {[llength $groups] == 1} {
+            lassign [centre [lindex $groups 0]] x y
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $::tree_group_span * $dbu} continue
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+            set output [tree_buffer $block $master clkrepeat $net $x $y]
+            foreach point [lindex $groups 0] {
+                [lindex $point 0] disconnect
+                [lindex $point 0] connect $output
+            }
+        } else {
+            foreach group $groups {
+                set output [tree_buffer $block $master clkgroup $net {*}[centre $group]]
+                foreach point $group {
+                    [lindex $point 0] disconnect
+                    [lindex $point 0] connect $output
+                }
+            }
+        }
+        puts [format "post_cts: %s spans %.0f um with a %.1f ps edge and is split into %d" \
+            [$net getName] $span $worst [llength $groups]]
+    }
+    return [llength $long]
+}
+
+# TREE BALANCE
+# The H-tree reaches its register groups up to 130 ps apart, and splitting
+# its long nets moves some of them again. Each register tree (the ungated
+# one and each clock gate's) is balanced from its root down. Every branch
+# gets as many BUFx12 in front of it as the least room below it allows, the
+# room of a register group being how far its mean arrival lies under the
+# target, the tree_percentile point of the tree's arrivals at the slow
+# corner. Registers on a net that also drives buffers get a delay buffer of
+# their own. Groups later than the target are left alone, so the spread
+# ends near that of the latest fifth.
+set ::tree_percentile 0.8
+set ::tree_stage_delay 22.0
+
+proc measure_groups {net} {
+    global group_arrivals group_pins
+    if {$net eq "NULL"} return
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            measure_groups [[$inst findITerm Y] getNet]
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend group_pins([$net getName]) $iterm
+            lappend group_arrivals([$net getName]) [clock_arrival [$inst getName]/[[$iterm getMTerm] getName] slow]
+        }
+    }
+}
+
+proc group_room {name target} {
+    global group_arrivals
+    set values $group_arrivals($name)
+    return [expr {$target - [tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Least room of the register groups below a net, empty if it has none
+proc least_room {net target} {
+    global group_arrivals
+    set least {}
+    if {[info exists group_arrivals([$net getName])]} {
+        set least [group_room [$net getName] $target]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set room [least_room $output $target]
+        if {$room ne {} && ($least eq {} || $room < $least)} {
+            set least $room
+        }
+    }
+    return $least
+}
+
+proc delay_chain {block net count x y} {
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    for {set index 0} {$index < $count} {incr index} {
+        set net [tree_buffer $block $master clkbalance $net $x $y]
+    }
+    return $net
+}
+
+proc stages {room} {
+    return [expr {$room eq {} ? 0 : max(0, int(floor($room / $::tree_stage_delay + 0.3)))}]
+}
+
+proc balance_net {block net target added} {
+    global group_arrivals group_pins
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set room [least_room $output $target]
+        if {$room eq {}} continue
+        set buffers [stages [expr {$room - $added}]]
+        if {$buffers} {
+            lassign [$inst getLocation] x y
+            $iterm disconnect
+            $iterm connect [delay_chain $block $net $buffers $x $y]
+            incr count $buffers
+        }
+        incr count [balance_net $block $output $target [expr {$added + $buffers * $::tree_stage_delay}]]
+    }
+    set name [$net getName]
+    if {[info exists group_pins($name)]} {
+        set buffers [stages [expr {[group_room $name $target] - $added}]]
+        if {$buffers} {
+            set points {}
+            foreach pin $group_pins($name) {
+                lassign [$pin getAvgXY] found x y
+                lappend points [list $pin $x $y]
+            }
+            set output [delay_chain $block $net $buffers {*}[centre $points]]
+            foreach pin $group_pins($name) {
+                $pin disconnect
+                $pin connect $output
+            }
+            incr count $buffers
+        }
+    }
+    return $count
+}
+
+proc balance_tree {block root} {
+    global group_arrivals group_pins
+    set target {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        estimate_parasitics -placement
+        array unset group_arrivals
+        array unset group_pins
+        measure_groups $root
+        set arrivals {}
+        foreach name [array names group_arrivals] {
+            lappend arrivals {*}$group_arrivals($name)
+        }
+        if {![llength $arrivals]} return
+        set arrivals [lsort -real $arrivals]
+        if {$target eq {}} {
+            set target [lindex $arrivals [expr {int($::tree_percentile * ([llength $arrivals] - 1))}]]
+        }
+        set count [balance_net $block $root $target 0.0]
+        puts [format "post_cts: %s pass %d, registers from %.1f to %.1f ps, target %.1f ps, %d delay buffers" \
+            [$root getName] $pass [lindex $arrivals 0] [lindex $arrivals end] $target $count]
+        if {!$count} return
+        detailed_placement
+    }
 }
 
 # PORT BUDGETS AGAINST THE TREE
@@ -239,6 +777,32 @@ proc mean_arrival {pins corner} {
 # and again before timing repair.
 set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+build_grid $block
+
+# Long nets first, so that the balance sees their new delays. A second pass
+# takes the nets from the drivers to the new buffers.
+for {set pass 1} {$pass <= 2 && [split_long_tree_nets $block]} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+set ungated_pins {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    if {[clock_root [[$inst findITerm CLK] getNet]] eq {core_clk 0}} {
+        lappend ungated_pins [$inst getName]/CLK
+    }
+}
+set trees [list [[[register_tree_root $block $ungated_pins] findITerm Y] getNet]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [clock_root [[$inst findITerm CLK] getNet]] eq {core_clk 0}} {
+        lappend trees [[$inst findITerm GCLK] getNet]
+    }
+}
+foreach root $trees {
+    balance_tree $block $root
+}
 estimate_parasitics -placement
 
 # TARGETS
@@ -248,13 +812,6 @@ estimate_parasitics -placement
 # clocked 30 ps ahead of the mean, which buys part of the 50 ps hold that
 # their inputs need. A partition's pin targets the mean less the insertion
 # delay of its view.
-set ungated_pins {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-    if {[clock_root [[$inst findITerm CLK] getNet]] eq {core_clk 0}} {
-        lappend ungated_pins [$inst getName]/CLK
-    }
-}
 set ungated_mean [mean_arrival $ungated_pins slow]
 puts [format "post_cts: %d ungated core_clk registers at %.1f ps" [llength $ungated_pins] $ungated_mean]
 
@@ -265,31 +822,64 @@ foreach inst [$block getInsts] {
         lappend gates $inst
     }
 }
-set feeds {}
+set ::gate_feeds {}
 foreach inst $gates {
     set pin [$inst findITerm CLK]
     set insertion [expr {[mean_arrival [gated_sinks $inst] slow] - [clock_arrival [$inst getName]/CLK slow]}]
     set old_net [$pin getNet]
     $pin disconnect
     remove_unloaded $old_net
-    lappend feeds [list $pin [$inst getName] [expr {$ungated_mean - $insertion}]]
+    lappend ::gate_feeds [list $pin [$inst getName] $insertion]
 }
-foreach entry $::sram_clock_pins {
-    set pin [lindex $entry 0]
-    lappend feeds [list $pin [[$pin getInst] getName] [expr {$ungated_mean - 30}]]
+
+proc feed_targets {mean} {
+    set feeds {}
+    foreach gate $::gate_feeds {
+        lassign $gate pin name insertion
+        lappend feeds [list $pin $name [expr {$mean - $insertion}]]
+    }
+    foreach entry $::sram_clock_pins {
+        set pin [lindex $entry 0]
+        lappend feeds [list $pin [[$pin getInst] getName] [expr {$mean - 30}]]
+    }
+    foreach entry $::partition_clock_pins {
+        set pin [lindex $entry 0]
+        set inst [$pin getInst]
+        set insertion [partition_insertion $::env(SLOW_LIB_FILES) [[$inst getMaster] getName]]
+        lappend feeds [list $pin [$inst getName] [expr {$mean - $insertion}]]
+    }
+    return $feeds
 }
-foreach entry $::partition_clock_pins {
-    set pin [lindex $entry 0]
-    set inst [$pin getInst]
-    set insertion [partition_insertion $::env(SLOW_LIB_FILES) [[$inst getMaster] getName]]
-    lappend feeds [list $pin [$inst getName] [expr {$ungated_mean - $insertion}]]
-}
+
+estimate_parasitics -placement
+set feeds [feed_targets $ungated_mean]
 feed_from_taps $block $feeds
-detailed_placement
+
+# REGISTER TREE DELAY
+# A lane's own tree is about 80 ps shorter than the top's tree below the
+# corridor mouth, so even the earliest tap leaves a far lane late. Buffers
+# then go in front of the root of the ungated register tree until the
+# registers' mean has moved by the latest partition's miss, and every pin
+# is fed again. The partitions keep their taps on the earlier trunk.
+set late 0.0
+foreach feed $feeds {
+    lassign $feed pin name target
+    if {[[[$pin getInst] getMaster] isBlock] && [[$pin getMTerm] getName] eq "core_clk"} {
+        set late [expr {max($late, [clock_arrival $name/core_clk slow] - $target)}]
+    }
+}
+if {$late > 10} {
+    set root [register_tree_root $block $ungated_pins]
+    delay_tree $block $root $ungated_pins [expr {$late + 5}]
+    set ungated_mean [mean_arrival $ungated_pins slow]
+    puts [format "post_cts: ungated core_clk registers now at %.1f ps" $ungated_mean]
+    set feeds [feed_targets $ungated_mean]
+    feed_from_taps $block $feeds
+}
+report_feeds $feeds
 source $::env(PARTITION_SDC)
 
 estimate_parasitics -placement
-report_partition_skew
 report_worst_slack -max
 report_worst_slack -min
 
