@@ -155,3 +155,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0 router violations; V1.M2.EN.2 0
      - not recorded
+   * - `engine-clock-feed-trial <engine-clock-feed-trial.rst>`_
+     - tree and global route of the top with buffered clock feeds, scratch
+     - +0.67 (flow); -25.9 one corner at a time
+     - 0 (flow)
+     - -18.8 one corner at a time
+     - 0
+     - not routed
+     - not recorded
