@@ -163,3 +163,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - not routed
      - not recorded
+   * - `frontend-closure-pass <frontend-closure-pass.rst>`_
+     - GDS, SIGNOFF PASS
+     - +140.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 3,716
