@@ -171,3 +171,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - 3,716
+   * - `lane-closure-pass <lane-closure-pass.rst>`_
+     - GDS, SIGNOFF OPEN (setup)
+     - -21.0
+     - -558
+     - +11.1
+     - 0
+     - 0
+     - 8,086
