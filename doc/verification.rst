@@ -464,7 +464,9 @@ bad one, and fails itself otherwise.
        parasitics (exit 2), and a setup miss (exit 1)
    * - ``tests/check_clock_skew_bad_input.py``
      - a late partition pin, early top registers (exit 1), a missing
-       figure, a flat run with ideal clocks and a missing flat run (exit 2)
+       figure, a flat run with ideal clocks, a missing fast-corner SPEF, an
+       unlinked partition netlist and a missing flat run (exit 2). The
+       check times each partition itself, without the clock port's driver.
    * - ``tests/check_slvt_bad_input.py``
      - a lane at 50% SLVT, an engine at 56% (exit 1), and a missing
        netlist (exit 2)
@@ -472,8 +474,15 @@ bad one, and fails itself otherwise.
      - the top grid over its share, a lane over its share (exit 1), a run
        without IR and a missing voltage map (exit 2)
    * - ``tests/check_floorplan_bad_input.py``
-     - a macro in the keep-out, an 8 um pair channel and a partition at
-       40% utilization
+     - a macro in the keep-out, an 8 um pair channel, a partition at 40%
+       utilization, and a corridor too low for 256 trunks that reach the
+       lanes through a buffer and an inverter (the check follows each trunk
+       through its repeaters)
+   * - ``tests/check_revision_b_bad_input.py``
+     - a north pin moved, two east pins swapped, an east pin lowered, a
+       mirrored front end, a 13 um channel, a moved keep-out, a die narrower
+       than the strip asks, a changed lane abstract and layout, a partition
+       file changed after the base's record, and a missing database
    * - ``tests/proofs/run_stage_onehot.py --self-test``
      - the control with ``READ_SPACING`` 3, a read every four cycles (the
        clean control must be proved first)
