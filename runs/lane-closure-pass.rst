@@ -67,8 +67,14 @@ paths now start at a pair register of the shared accumulate adders,
 run through the 48-bit add into the sums. The flow cannot resize it, since
 ``SDF*`` is in ``DONT_USE_CELLS`` so that synthesis maps no scan flop. The
 ECO stage, which repairs on the routed database, was started on this
-database after the sign-off run (``PARTITION_ECO=1``); its result is not
-part of this record.
+database after the sign-off run (``PARTITION_ECO=1``). Its repair, before
+routing, read::
+
+    eco before: setup -21.0 ps, hold 11.1 ps, setup tns -557.5 ps, slew 0, capacitance 0
+    eco repaired: setup 6.8 ps, hold 11.1 ps, setup tns 0.0 ps, slew 0, capacitance 0
+    eco: 85 cells new, resized or moved, 59418 nets to route again
+
+Its route, its deck results and its sign-off are not part of this record.
 
 The worst clock slew (58.6 ps at TT, ``u_map_memory.data_q[197]``) sits
 close to the limit. Flat timing of the engine has not been run on this
