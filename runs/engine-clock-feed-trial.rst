@@ -95,6 +95,48 @@ times each partition from its sign-off netlist and extraction with that
 driver dropped; on run engine-base-second-pass lanes 2 and 0 then read
 +36.9 and +30.3 ps instead of +84.5 and +78.
 
+Third trial
+-----------
+
+The tap step now aims every fed pin at the mean of all registers (as
+sign-off takes it) and corrects each target by its miss measured at both
+the slow and the fast corner, for up to two rounds; clock wires are
+estimated as M5, between the global-route and the extraction readings.
+The M6 estimate had read lanes 1 and 3 up to 23 ps earlier than global
+routes did. The earlier hold miss of -18.8 ps came from the judging script,
+which read the constraints before the parasitics and so took a reference
+register 18 ps early; read in sign-off's order it was -2.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, full global route, one corner at a time
+     - second trial
+     - third trial
+   * - partitions from the all-register mean, SS / TT / FF (ps)
+     - -45.5..-10.3 / -33.5..+3.8 / -26.9..+10.3
+     - -19.2..-5.4 / -9.5..+6.6 / -5.4..+13.0
+   * - port registers, worst at SS / TT / FF (ps, limit 47.1)
+     - +33.9 / +31.5 / +30.3
+     - -29.1 / -23.8 / +23.1
+   * - worst register or macro clock slew at TT (ps)
+     - 33.6
+     - 33.6
+   * - setup at SS (ps)
+     - -25.9
+     - -10.3 (TNS -29.5)
+   * - hold at FF (ps)
+     - -18.8 (judging error, -2.2 read in sign-off's order)
+     - +10.7
+   * - flow's own report after global route, setup / hold (ps)
+     - +0.67 / met
+     - -5.46 / +20.0
+
+The setup miss into the front end's ``sbuf_rd_data`` runs from the
+scan buffer's read-select flop through about 736 ps of select fan-out and
+long wires; it does not pass through the SRAMs. Its placement is the next
+step. The third trial used the placement before the corridor repeaters.
+
 Not checked: detailed routing, extraction, sign-off and flat timing on the
 new tree, the shift mode, the power of about 160 added clock buffers, and
 revision B. Both trials used the placement before the corridor repeaters.

@@ -83,13 +83,15 @@ proc mean_arrival {pins corner} {
 }
 
 # CLOCK WIRES
-# The tree was sized for M5, but the routed clock nets of run
-# engine-base-second-pass lie mostly on M6 and M7. Against that run's
-# extraction, the estimate from placement put its registers 27 ps late
-# with M5 and 6 ps early with M6 (12.6 ps rms over 3,480 clock pins), so
-# the taps are chosen with M6. No wire of a feed is long, which is where
-# the estimate fails: it put the old 215 to 277 um taps 100 to 130 ps late
-# with either layer.
+# The routed clock nets of run engine-base-second-pass lie mostly on M6 and
+# M7. Against that run's extraction, the estimate from placement put its
+# registers 27 ps late with M5 and 6 ps early with M6, while the global
+# routes put them 53 ps late. On the buffered tree and feeds, an estimate
+# with M4 follows the global routes within 4 ps at every partition pin,
+# while with M6 the lanes fed high in the tree read up to 23 ps earlier
+# against the registers' mean. Clock wires are estimated with M5, between
+# the two, so that a partition misses by about half of that in either
+# reading.
 # FREE SPACE
 # Feed buffers stand only in cells of a 5 um grid that hold rows and lie
 # off every block and blockage, so a chain bends around the partitions and
@@ -777,7 +779,7 @@ proc balance_tree {block root} {
 # and again before timing repair.
 set ::clock_tree_built 1
 source $::env(PARTITION_SDC)
-set_wire_rc -clock -layer M6
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 build_grid $block
 
@@ -806,12 +808,15 @@ foreach root $trees {
 estimate_parasitics -placement
 
 # TARGETS
-# The ungated registers of core_clk set the mean. A clock gate's pin
+# The ungated registers of core_clk set the first mean. A clock gate's pin
 # targets that mean less the delay from the gate to its registers, which
 # the tree builder balanced only coarsely. The scan buffer SRAMs are
-# clocked 30 ps ahead of the mean, which buys part of the 50 ps hold that
-# their inputs need. A partition's pin targets the mean less the insertion
-# delay of its view.
+# clocked sram_lead ahead of the mean, which buys part of the 50 ps hold
+# that their inputs need. A partition's pin targets the mean less the
+# insertion delay of its view. Each target also carries the shift that
+# the centring below finds for it.
+set ::sram_lead 30
+set ::target_shift [dict create]
 set ungated_mean [mean_arrival $ungated_pins slow]
 puts [format "post_cts: %d ungated core_clk registers at %.1f ps" [llength $ungated_pins] $ungated_mean]
 
@@ -832,23 +837,46 @@ foreach inst $gates {
     lappend ::gate_feeds [list $pin [$inst getName] $insertion]
 }
 
+proc target_shift {name} {
+    return [expr {[dict exists $::target_shift $name] ? [dict get $::target_shift $name] : 0.0}]
+}
+
 proc feed_targets {mean} {
     set feeds {}
     foreach gate $::gate_feeds {
         lassign $gate pin name insertion
-        lappend feeds [list $pin $name [expr {$mean - $insertion}]]
+        lappend feeds [list $pin $name [expr {$mean - $insertion + [target_shift $name]}]]
     }
     foreach entry $::sram_clock_pins {
         set pin [lindex $entry 0]
-        lappend feeds [list $pin [[$pin getInst] getName] [expr {$mean - 30}]]
+        set name [[$pin getInst] getName]
+        lappend feeds [list $pin $name [expr {$mean - $::sram_lead + [target_shift $name]}]]
     }
     foreach entry $::partition_clock_pins {
         set pin [lindex $entry 0]
         set inst [$pin getInst]
         set insertion [partition_insertion $::env(SLOW_LIB_FILES) [[$inst getMaster] getName]]
-        lappend feeds [list $pin [$inst getName] [expr {$mean - $insertion}]]
+        lappend feeds [list $pin [$inst getName] [expr {$mean - $insertion + [target_shift [$inst getName]]}]]
     }
     return $feeds
+}
+
+# How far a fed pin lands from where it should at a corner, against the
+# mean of all core_clk registers: a gate's registers and a partition's
+# registers at the mean, an SRAM's pin sram_lead ahead of it
+proc feed_miss {pin name corner} {
+    set mean [mean_clock_arrival core_clk $corner]
+    set inst [$pin getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+        return [expr {[mean_arrival [gated_sinks $inst] $corner] - $mean}]
+    }
+    set arrival [clock_arrival $name/[[$pin getMTerm] getName] $corner]
+    if {[$master isBlock] && [[$pin getMTerm] getName] eq "core_clk"} {
+        set insertion [partition_insertion $::env([string toupper $corner]_LIB_FILES) [$master getName]]
+        return [expr {$arrival + $insertion - $mean}]
+    }
+    return [expr {$arrival - $mean + $::sram_lead}]
 }
 
 estimate_parasitics -placement
@@ -873,6 +901,34 @@ if {$late > 10} {
     delay_tree $block $root $ungated_pins [expr {$late + 5}]
     set ungated_mean [mean_arrival $ungated_pins slow]
     puts [format "post_cts: ungated core_clk registers now at %.1f ps" $ungated_mean]
+    set feeds [feed_targets $ungated_mean]
+    feed_from_taps $block $feeds
+}
+
+# CENTRING
+# Sign-off measures every register against the mean of all registers of
+# the clock, the gated ones included, not against the ungated ones that
+# set the first targets. The partitions' views also scale differently from
+# the top's tree between the corners: the lanes sat about 20 ps later
+# against the top's mean at the fast corner than at the slow one. Each
+# target is therefore moved by the mean of its misses at the slow and the
+# fast corner, and every pin is fed again.
+for {set round 1} {$round <= 2} {incr round} {
+    set misses {}
+    set worst 0.0
+    foreach feed $feeds {
+        lassign $feed pin name target
+        set slow [feed_miss $pin $name slow]
+        set fast [feed_miss $pin $name fast]
+        lappend misses [expr {($slow + $fast) / 2}]
+        set worst [expr {max($worst, abs($slow + $fast) / 2)}]
+        puts [format "post_cts: centring %d %s misses by %+.1f ps slow and %+.1f ps fast" $round $name $slow $fast]
+    }
+    if {$worst <= 6} break
+    foreach feed $feeds miss $misses {
+        set name [lindex $feed 1]
+        dict set ::target_shift $name [expr {[target_shift $name] - $miss}]
+    }
     set feeds [feed_targets $ungated_mean]
     feed_from_taps $block $feeds
 }
