@@ -106,23 +106,31 @@ $$($(1)_BUILD)/5_3_fillcell.odb: $$($(1)_STAMPS)/route $$($(1)_BUILD)/4_cts.odb
 	$$(call partition_flow,$(1),do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
 # ECO
-# PARTITION_ECO = 1 runs the ECO below. Its routed databases still break the
-# sign-off deck's M2 enclosure rule at stacked V1 and V2 vias, which the
-# stock route does not make, so it is off and the stage copies the filled
-# database as the stock flow does.
-PARTITION_ECO ?= 0
+# ndt_lane_ECO = 1 runs the ECO below on the lane, whose routed database
+# missed setup by 21.0 ps in run lane-closure-pass; it repaired that to
+# +6.8 ps before its route in run lane-closure-eco. The front end passes its
+# sign-off without it (run frontend-closure-pass), and there the repair only
+# adds one slew buffer that costs a second route, so ndt_frontend_ECO is 0
+# and the stage copies the filled database as the stock flow does.
+# PARTITION_ECO on the command line sets both.
+ndt_lane_ECO ?= 1
+ndt_frontend_ECO ?= 0
+ifdef PARTITION_ECO
+ndt_lane_ECO := $(PARTITION_ECO)
+ndt_frontend_ECO := $(PARTITION_ECO)
+endif
 
 # The stage repairs the routed and filled database, routes it again in a
 # second session and writes 5_route.odb, which the stock flow would copy from
 # the fill step. The stock run target hides the tool's exit status, so each
 # database is removed first and must exist afterwards.
 $$($(1)_STAMPS)/eco: $$($(1)_STAMPS)/route FORCE
-	+@$(STAGE_STAMP) $$@ $$($(1)_BUILD)/5_route.odb PARTITION_ECO=$(PARTITION_ECO) -- \
+	+@$(STAGE_STAMP) $$@ $$($(1)_BUILD)/5_route.odb PARTITION_ECO=$$($(1)_ECO) -- \
 	    $$< $(PARTITION_ECO_HOOKS) $$($(1)_SETTINGS)
 
 $$($(1)_BUILD)/5_route.odb: $$($(1)_STAMPS)/eco $$($(1)_BUILD)/5_3_fillcell.odb
 	rm -f $$@ $$($(1)_BUILD)/5_4_eco.odb
-ifeq ($(PARTITION_ECO),1)
+ifeq ($$($(1)_ECO),1)
 	$$(call partition_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	test -f $$($(1)_BUILD)/5_4_eco.odb
 	$$(call partition_flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route)

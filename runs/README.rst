@@ -179,3 +179,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - 8,086
+   * - `lane-closure-eco <lane-closure-eco.rst>`_
+     - ECO on the routed lane, GDS, SIGNOFF PASS
+     - +2.1
+     - 0
+     - +10.9
+     - 0 (run lane-closure-pass)
+     - 0
+     - 8,093

@@ -39,15 +39,15 @@ ndt_lane,bench_iteration_end_ns,25645.5
 ndt_lane,bench_iteration_start_ns,3569.1
 ndt_lane,bench_pair_latency_cycles,65
 ndt_lane,bench_pairs_per_kcycle,305.5
-ndt_lane,cell_area_um2,8086.36
+ndt_lane,cell_area_um2,8092.99
 ndt_lane,core_area_um2,21592.2
 ndt_lane,die_area_um2,22233.3
 ndt_lane,excepted_endpoints,0
 ndt_lane,exceptions,4
-ndt_lane,hold_slack_ns,0.011071
+ndt_lane,hold_slack_ns,0.010942
 ndt_lane,period_ns,0.941
-ndt_lane,power_mw,81.9608
-ndt_lane,setup_slack_ns,-0.021028
+ndt_lane,power_mw,81.9713
+ndt_lane,setup_slack_ns,0.002087
 ndt_lane,synth_cells,57158
 ndt_lane,timed_endpoints,28184
-ndt_lane,wire_length_um,427824
+ndt_lane,wire_length_um,427843

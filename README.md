@@ -6,11 +6,11 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from commit 761750f and before: the partitions' runs frontend-closure-pass and lane-closure-pass, built on this flow, and the top's last routed run, engine-base-second-pass, built on the partitions of the earlier runs and on the earlier top flow. The front end passes sign-off. The lane misses only setup. The top has not been built again on the new partitions and on its new clock and corridor scripts, which so far ran only as trials (engine-clock-feed-trial, engine-corridor-trial). Revision B has been taken through its floorplan only. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
+Figures come from the commit that records run lane-closure-eco and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), built on this flow, and the top's last routed run, engine-base-second-pass, built on the partitions of the earlier runs and on the earlier top flow. Both partitions pass sign-off. The top has not yet been signed off on the new partitions and on its new clock and corridor scripts, which ran as trials (engine-clock-feed-trial, engine-corridor-trial). Revision B has been taken through its floorplan only. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
-| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup -21.0 ps (85 endpoints, open), hold +11.1 ps; top setup -26.9 ps (4 endpoints into the front end), hold +7.8 ps at FF, timed with the earlier partitions' views; flat across the earlier levels setup -50.2 ps, hold -0.5 ps | frontend-closure-pass, lane-closure-pass, engine-base-second-pass | not built |
+| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup -26.9 ps (4 endpoints into the front end), hold +7.8 ps at FF, timed with the earlier partitions' views; flat across the earlier levels setup -50.2 ps, hold -0.5 ps | frontend-closure-pass, lane-closure-eco, engine-base-second-pass | not built |
 | fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-base-second-pass | not built |
 | modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800) and of the earlier lane and top | frontend-closure-pass, `make scan-shift-LEVEL` | not built |
 | uncertainty 28 ps setup, 8 ps hold | in every SDC, checked by `sdc` in every run | `signoff run` (sdc) | the base's SDC |
@@ -18,7 +18,7 @@ Figures come from commit 761750f and before: the partitions' runs frontend-closu
 | port sides: `vox_` east, `map_` and `ahb_` south, `res_` north, `scan_` west | held by the floorplan | `scripts/check_floorplan.py` (pins) | north, south and west pins at the base's places, east pins in order and height (checked on a floorplan) |
 | outline about 1.2:1, within 3.5% in both revisions, east strip of 6% | 463.1 x 375.8 um, 1.232:1 | engine-base-second-pass | 1.158:1 with a 27.8 um strip, three sites above the bound (floorplan only) |
 | northwest keep-out of one eighth of the height, nothing below M8 | 47.0 um square | engine-base-full-pass | unchanged (floorplan only) |
-| utilization: lane 54%, front end 52% | final: lane 53.5%, front end 52.0% | lane-closure-pass, frontend-closure-pass | the same partitions |
+| utilization: lane 54%, front end 52% | final: lane 53.6%, front end 52.0% | lane-closure-eco, frontend-closure-pass | the same partitions |
 | plain channels between partitions at most 12 um | 11.88 um | engine-base-first-place | 11.88 um (floorplan only) |
 | layers: partitions M1 to M6, top M1 to M7, M8 and M9 for power | partitions routed to M6 | `signoff run` (routing), `scripts/check_floorplan.py` (layers) | not built |
 | SLVT at most 35% of cells | plain count on the earlier final netlists: lane 10.1%, front end 4.4%, top 10.9%, whole engine 9.6% | engine-base-second-pass (`make slvt-share`) | not built |
@@ -43,7 +43,7 @@ Every level is built with `make` from the project's root, and its databases stay
 
 | target | result |
 |---|---|
-| `make lane-STAGE`, `make frontend-STAGE` | the partition through `synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `eco` or `final`, in `build/ndt_lane/` or `build/ndt_frontend/`. The ECO stage repairs the routed database only with `PARTITION_ECO=1`; by default it passes the filled database on. It routed clean on the front end (run frontend-eco-route-trial) and has not yet been judged on the lane. Each partition runs at a fixed thread count (lane 8, front end 4). |
+| `make lane-STAGE`, `make frontend-STAGE` | the partition through `synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `eco` or `final`, in `build/ndt_lane/` or `build/ndt_frontend/`. The ECO stage repairs the routed database and routes it again on the lane (`ndt_lane_ECO = 1`, run lane-closure-eco); on the front end (`ndt_frontend_ECO = 0`) it passes the filled database on. `PARTITION_ECO=0` or `1` on the command line sets both. Each partition runs at a fixed thread count (lane 8, front end 4). |
 | `make top-views` | abstract and slow, typical and fast Liberty of each partition at the stage `ABSTRACT_SOURCE` (default `6_final`), in `build/ndt_engine/views/`. The abstract carries the M6 supply straps cut into 5.4 um pieces, so that the drop analysis spreads the partition current along them. |
 | `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. |
 | `make revb-STAGE` | revision B of the top through `plan` to `final`, in `build/ndt_engine_revb/`, from the base's netlist and partition views |
@@ -66,14 +66,13 @@ CI installs its Debian packages itself. The tools above come with the machine.
 
 ## State
 
-Not signed off. The figures are those of commit 761750f and the runs named above.
+Not signed off at the top. The figures are those of the runs named above.
 
-Closed: the front end passes its whole sign-off run (frontend-closure-pass). The lane passes every check but setup (lane-closure-pass): its utilization, slew, clock slew, IR drop, DRC, LVS, equivalence and gate-level runs pass. Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf.
+Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf.
 
 Open:
 
-- Lane setup, -21.0 ps on 85 endpoints, from an SDFHx1 pair register of the shared accumulate adders. The ECO stage on the routed lane is the next step; it has routed clean on the front end only.
-- The top has not been built on the new partitions. Its new clock distribution (buffered feeds to every held-off clock pin, long tree nets split, trees balanced) and the corridor's planned repeaters met the port skew, clock slew and corridor slew in trials at global route, which also showed setup and hold misses of 19 to 26 ps one corner at a time (runs engine-clock-feed-trial and engine-corridor-trial).
+- The top has not been signed off on the new partitions. Its new clock distribution (buffered feeds to every held-off clock pin, long tree nets split, trees balanced) and the corridor's planned repeaters met the port skew, clock slew and corridor slew in trials at global route, which also showed setup misses of up to 10.3 ps one corner at a time (runs engine-clock-feed-trial and engine-corridor-trial).
 - Flat timing, the clock-skew, SLVT and IR-split checks wait for the top.
 - No single `make signoff` has yet run from a clean checkout, and revision B has been taken through its floorplan only.
 
