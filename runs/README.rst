@@ -187,3 +187,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0 (run lane-closure-pass)
      - 0
      - 8,093
+   * - `engine-closure-grt <engine-closure-grt.rst>`_
+     - global route of the top on the final partitions
+     - -58.3 (judged one corner at a time)
+     - -631
+     - +10.1
+     - 0
+     - not routed
+     - not recorded

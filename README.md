@@ -72,7 +72,7 @@ Closed: both partitions pass their whole sign-off runs, the front end in run fro
 
 Open:
 
-- The top has not been signed off on the new partitions. Its new clock distribution (buffered feeds to every held-off clock pin, long tree nets split, trees balanced) and the corridor's planned repeaters met the port skew, clock slew and corridor slew in trials at global route, which also showed setup misses of up to 10.3 ps one corner at a time (runs engine-clock-feed-trial and engine-corridor-trial).
+- The top has not been signed off on the new partitions. Built again on them (run engine-closure-grt), its clock distribution put every partition within 20 ps of the all-register mean at global route, with clock slews of 33 ps at most and hold +10.1 ps at FF, but setup missed by 58.3 ps at SS into the front end's `sbuf_rd_data` pins, one corner at a time: one select register serves both halves of each read mux, which sit 200 um apart. The fix is a select register by each SRAM pair in the scan buffer, an RTL change not yet made.
 - Flat timing, the clock-skew, SLVT and IR-split checks wait for the top.
 - No single `make signoff` has yet run from a clean checkout, and revision B has been taken through its floorplan only.
 
