@@ -25,7 +25,7 @@ sign-off or own-check report, a design review finding or a failing test,
 and its commit names that reason. Timing misses that the layout can still
 mend are closed in the flow and by ECO on the routed database.
 
-One change was made after the freeze. In run lane-base-full-pass the
+Two changes were made after the freeze. In run lane-base-full-pass the
 lane's sign-off missed setup by 48.2 ps on 133 endpoints. The paths ran
 from a multiplier's carry-save pair through the merge of a Hessian rotation
 sum and a 49-bit carry-propagate adder into the sum, and from the slot
@@ -35,6 +35,16 @@ led the path, so its buffer tree came before the arithmetic. The merge
 rows are now registered in the frame before the merge, and each pair slot
 forms its own sums (see `Frames and stages`_ and `Lookup and latency`_).
 Neither change moves a result by a cycle or changes a bit of it.
+
+In run engine-closure-grt the top missed setup by 58.3 ps at global route
+into the front end's ``sbuf_rd_data`` pins. One select register for each
+64 bits of the scan buffer's read data served both halves of the read mux,
+one in the channel of the southern SRAM pair and one by the front end's
+north edge, so its fan-out ran 220 um south and the southern half's result
+200 um north again. Each 64-bit group now has three select registers: one
+within the southern pair, one within the northern pair, and one between the
+pairs, each placed by the mux bits it drives (see `Floorplan`_). The read
+data and its cycle are unchanged.
 
 Block structure
 ---------------

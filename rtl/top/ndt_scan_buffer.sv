@@ -16,7 +16,6 @@ module ndt_scan_buffer (
 
   logic                          read_enable_q;
   logic [1:0]                    read_bank;
-  logic [SELECT_GROUPS-1:0][1:0] read_select;
   logic [3:0]                    macro_enable;
   logic                          macro_write;
   logic [7:0]                    macro_address;
@@ -65,15 +64,33 @@ module ndt_scan_buffer (
   end
 
   // READ DATA
-  // The bank select has one copy for every 64 data bits to limit its fanout. The copies
-  // carry keep so that synthesis does not merge them back into one register.
+  // Banks 0 and 1 sit south of the front end and banks 2 and 3 north of it, by its read
+  // data pins. Each 64-bit group selects within the southern pair, within the northern
+  // pair and then between the pairs, and each of the three selects has a register of its
+  // own, so that each is placed by the mux bits it drives. With one select register for
+  // both pairs, its fan-out and the southern result each crossed the front end's height
+  // (run engine-closure-grt). The registers carry keep so that synthesis does not merge
+  // them back into one.
+  logic [SELECT_GROUPS-1:0] select_south;
+  logic [SELECT_GROUPS-1:0] select_north;
+  logic [SELECT_GROUPS-1:0] select_pair;
+
   for (genvar group = 0; group < SELECT_GROUPS; group++) begin : g_read_group
+    logic [GROUP_WIDTH-1:0] south_data;
+    logic [GROUP_WIDTH-1:0] north_data;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      read_select[group] <= read_bank;
+      select_south[group] <= read_bank[0];
+      select_north[group] <= read_bank[0];
+      select_pair[group]  <= read_bank[1];
     end
 
-    assign read_data[group*GROUP_WIDTH +: GROUP_WIDTH] = macro_read_data[read_select[group]][group*GROUP_WIDTH +: GROUP_WIDTH];
+    assign south_data = select_south[group] ? macro_read_data[1][group*GROUP_WIDTH +: GROUP_WIDTH]
+                                            : macro_read_data[0][group*GROUP_WIDTH +: GROUP_WIDTH];
+    assign north_data = select_north[group] ? macro_read_data[3][group*GROUP_WIDTH +: GROUP_WIDTH]
+                                            : macro_read_data[2][group*GROUP_WIDTH +: GROUP_WIDTH];
+    assign read_data[group*GROUP_WIDTH +: GROUP_WIDTH] = select_pair[group] ? north_data : south_data;
   end
 
 endmodule
