@@ -72,14 +72,16 @@ Closed: both partitions pass their whole sign-off runs, the front end in run fro
 
 Open:
 
-- The top has not been signed off on the new partitions. Built again on them (run engine-closure-grt), its clock distribution put every partition within 20 ps of the all-register mean at global route, with clock slews of 33 ps at most and hold +10.1 ps at FF, but setup missed by 58.3 ps at SS into the front end's `sbuf_rd_data` pins, one corner at a time: one select register serves both halves of each read mux, which sit 200 um apart. The fix is a select register by each SRAM pair in the scan buffer, an RTL change not yet made.
+- The top has not been signed off on the new partitions. Built again on them (run engine-closure-grt), its clock distribution put every partition within 20 ps of the all-register mean at global route, with clock slews of 33 ps at most and hold +10.1 ps at FF, but setup missed by 58.3 ps at SS into the front end's `sbuf_rd_data` pins, one corner at a time: one select register serves both halves of each read mux, which sit 200 um apart. The RTL now has a select register by each SRAM pair and one between the pairs (a change after the freeze); the top has not yet been built on it.
 - Flat timing, the clock-skew, SLVT and IR-split checks wait for the top.
 - No single `make signoff` has yet run from a clean checkout, and revision B has been taken through its floorplan only.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
 front end's operand selects parallel cases, proved one-hot by
 `make stage-onehot-proof`. An RTL change after it needs a reason from a report,
-a review finding or a failing test, named in its commit. One such change was
-made in the lane (commit 3f9c963, the registered merge rows and per-slot pair
-sums, for the setup miss of run lane-base-full-pass); the specification's RTL
-freeze section gives it.
+a review finding or a failing test, named in its commit. Two such changes were
+made: in the lane (commit 3f9c963, the registered merge rows and per-slot pair
+sums, for the setup miss of run lane-base-full-pass) and in the top's scan
+buffer (commit a277f72, a select register for each SRAM pair, for the setup
+miss of run engine-closure-grt); the specification's RTL freeze section gives
+both.
