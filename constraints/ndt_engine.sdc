@@ -55,6 +55,14 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# FANOUT
+# Without a bound, repair left 143 nets with more than 32 loads, among them
+# the map buffer's entry-mux selects (56 loads on one BUFx5), which read up
+# to 403 ps of slew after routing (run engine-closure-route). The bound
+# makes repair split such nets while they are short, as in the lane. No
+# clock net of that run had more than 32 loads.
+set_max_fanout 32 [current_design]
+
 proc port_budget {outside delay inputs outputs} {
     set_input_delay {*}$outside -max $delay $inputs
     set_input_delay {*}$outside -min 0 $inputs

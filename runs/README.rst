@@ -195,3 +195,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - not routed
      - not recorded
+   * - `engine-closure-route <engine-closure-route.rst>`_
+     - GDS, sign-off without drc and the RTL checks, FAIL (listed misses, a stale row)
+     - -25.3
+     - -694
+     - -11.0
+     - 0
+     - not run
+     - 3,912 (top cells)

@@ -86,6 +86,9 @@ The ECO stage now runs by default on the lane (``ndt_lane_ECO = 1`` in
 its repair would only add one slew buffer at the cost of a second route.
 ``PARTITION_ECO`` on the command line still sets both.
 
+``make scan-shift-ndt_lane`` on the final netlist passes: 4 chains, 6,772
+flops, 3,642 shift cycles.
+
 The hold margin inside the lane, +10.9 ps at FF, covers the 4 to 6 ps by
 which hold inside a block reads worse in flat timing than alone. Flat timing
 has not been run on this database; it waits for the top.

@@ -10,11 +10,11 @@ Figures come from the commit that records run lane-closure-eco and before: the p
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
-| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup -26.9 ps (4 endpoints into the front end), hold +7.8 ps at FF, timed with the earlier partitions' views; flat across the earlier levels setup -50.2 ps, hold -0.5 ps | frontend-closure-pass, lane-closure-eco, engine-base-second-pass | not built |
+| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup -25.3 ps (46 endpoints into the front end), hold -11.0 ps at FF (12 SRAM data pins), on the final partitions before the scan buffer's select change; flat across the earlier levels setup -50.2 ps, hold -0.5 ps | frontend-closure-pass, lane-closure-eco, engine-closure-route | not built |
 | fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-base-second-pass | not built |
-| modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800) and of the earlier lane and top | frontend-closure-pass, `make scan-shift-LEVEL` | not built |
+| modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800), of the lane (4 x 1,693) and of the earlier top | frontend-closure-pass, lane-closure-eco, `make scan-shift-LEVEL` | not built |
 | uncertainty 28 ps setup, 8 ps hold | in every SDC, checked by `sdc` in every run | `signoff run` (sdc) | the base's SDC |
-| port budgets: `vox_` 380 ps, `map_` 515 ps, `res_` 425 ps, `ahb_` 1.25 ns | port paths met at the top; top port registers spread 71.9 ps from their mean at SS against 47.1 ps (open; 33.9 ps in a trial at global route); partitions' port registers 10.1 ps (front end) and 31.2 ps (lane) | engine-base-second-pass, engine-clock-feed-trial, frontend-closure-pass, lane-closure-pass | not built |
+| port budgets: `vox_` 380 ps, `map_` 515 ps, `res_` 425 ps, `ahb_` 1.25 ns | port paths met at the top; top port registers within 47.1 ps of their mean (sign-off `clocks` passes); partitions' port registers 10.1 ps (front end) and 31.2 ps (lane) | engine-closure-route, frontend-closure-pass, lane-closure-pass | not built |
 | port sides: `vox_` east, `map_` and `ahb_` south, `res_` north, `scan_` west | held by the floorplan | `scripts/check_floorplan.py` (pins) | north, south and west pins at the base's places, east pins in order and height (checked on a floorplan) |
 | outline about 1.2:1, within 3.5% in both revisions, east strip of 6% | 463.1 x 375.8 um, 1.232:1 | engine-base-second-pass | 1.158:1 with a 27.8 um strip, three sites above the bound (floorplan only) |
 | northwest keep-out of one eighth of the height, nothing below M8 | 47.0 um square | engine-base-full-pass | unchanged (floorplan only) |
@@ -22,7 +22,7 @@ Figures come from the commit that records run lane-closure-eco and before: the p
 | plain channels between partitions at most 12 um | 11.88 um | engine-base-first-place | 11.88 um (floorplan only) |
 | layers: partitions M1 to M6, top M1 to M7, M8 and M9 for power | partitions routed to M6 | `signoff run` (routing), `scripts/check_floorplan.py` (layers) | not built |
 | SLVT at most 35% of cells | plain count on the earlier final netlists: lane 10.1%, front end 4.4%, top 10.9%, whole engine 9.6% | engine-base-second-pass (`make slvt-share`) | not built |
-| static IR drop at most 2.5% a rail (1.0% in a partition, 1.5% in the top) | front end 0.14%, lane 0.51%, top 0.78% a rail from the planned bumps | frontend-closure-pass, lane-closure-pass, engine-base-second-pass | not built |
+| static IR drop at most 2.5% a rail (1.0% in a partition, 1.5% in the top) | front end 0.14%, lane 0.51%, top 0.44% (VDD) and 0.54% (VSS) from the planned bumps | frontend-closure-pass, lane-closure-pass, engine-closure-route | not built |
 | latency at most 72 cycles from scan buffer read to the first pair's terms | 65 cycles, the same in every lane | testbench `+test=single_pair` | the same RTL |
 | throughput at least 280 pairs per 1,000 cycles | 305.5 | testbench `+test=workload` | the same RTL |
 | about 132,000 placed cells (top 10,000, front end 18,000, lanes 4 x 26,000) | synthesized: lane 57,158, front end 25,661, top 12,217; about 266,000 in all (see the specification's sizing) | lane-closure-pass, frontend-closure-pass | the same partitions |
@@ -72,7 +72,7 @@ Closed: both partitions pass their whole sign-off runs, the front end in run fro
 
 Open:
 
-- The top has not been signed off on the new partitions. Built again on them (run engine-closure-grt), its clock distribution put every partition within 20 ps of the all-register mean at global route, with clock slews of 33 ps at most and hold +10.1 ps at FF, but setup missed by 58.3 ps at SS into the front end's `sbuf_rd_data` pins, one corner at a time: one select register serves both halves of each read mux, which sit 200 um apart. The RTL now has a select register by each SRAM pair and one between the pairs (a change after the freeze); the top has not yet been built on it.
+- The top has not been signed off on the new partitions. Built on them (runs engine-closure-grt and engine-closure-route, sign-off without the deck), its clocks pass (port registers, clock slew), and setup misses by 25.3 ps into the front end's `sbuf_rd_data`, hold by 11.0 ps into one SRAM and slew on 56 pins. The RTL now has a select register by each SRAM pair (a change after the freeze) and the top's SDC a fanout bound of 32; the top has not yet been built on them. The lane's ECO script, tried on a copy of the routed top, repaired all three before routing (setup +10.5, hold +10.2 ps, no slew miss); the top has no ECO stage yet.
 - Flat timing, the clock-skew, SLVT and IR-split checks wait for the top.
 - No single `make signoff` has yet run from a clean checkout, and revision B has been taken through its floorplan only.
 
