@@ -21,7 +21,7 @@ TOP_LANE_VIEW ?= $(TOP_VIEWS)/ndt_lane/ndt_lane.lef
 TOP_FRONTEND_VIEW ?= $(TOP_VIEWS)/ndt_frontend/ndt_frontend.lef
 
 .PHONY: FORCE top-views top-plan top-netlist top-synth top-floorplan top-place-gp top-place top-cts top-grt \
-	top-detail-route top-route top-final top-early top-clean handoff
+	top-detail-route top-route top-eco top-final top-early top-clean handoff
 FORCE:
 
 # PARTITION VIEWS
@@ -173,14 +173,47 @@ $(TOP_BUILD)/5_2_route_drt.odb: $(TOP_STAMPS)/route $(TOP_BUILD)/5_1_grt.odb
 $(TOP_STAMPS)/pin-repair: $(TOP_STAMPS)/route FORCE
 	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/reports/pin_repair.rpt -- $< $(TOP_PIN_REPAIR_HOOKS) $(TOP_SETTINGS)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/pin-repair $(TOP_BUILD)/5_2_route_drt.odb
-	rm -f $(TOP_BUILD)/reports/pin_repair.rpt $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_fillcell.odb $@
+$(TOP_BUILD)/5_3_fillcell.odb: $(TOP_STAMPS)/pin-repair $(TOP_BUILD)/5_2_route_drt.odb
+	rm -f $(TOP_BUILD)/reports/pin_repair.rpt $(TOP_BUILD)/5_2_route.odb $@
 	$(TOP_ORFS) RUN_SCRIPT=flow/ndt_engine/pin_repair.tcl RUN_LOG_NAME_STEM=5_2_pin_repair run
 	test -f $(TOP_BUILD)/5_2_route.odb
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_3_fillcell
 	test -f $@
 
-$(eval $(call top_stage,final,pin-repair,6_final.odb,5_route.odb,$(TOP_FINAL_HOOKS) $(TOP_PARTITION_GDS),do-finish do-gds))
+# ECO
+# TOP_ECO = 1 repairs the routed and filled top on its own extraction with
+# the partitions' ECO script (slew, then setup, then hold), routes it again,
+# and checks and mends the block pins of that route as the stage above does,
+# writing 5_route.odb. On a copy of run engine-closure-route the repair read
+# sign-off's figures before it and setup +10.5 ps, hold +10.2 ps and no slew
+# miss after it. With TOP_ECO = 0 the stage copies the filled database, as
+# the stock flow does. Each output is removed first and must exist
+# afterwards.
+TOP_ECO ?= 1
+TOP_ECO_HOOKS = flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
+
+$(TOP_STAMPS)/eco: $(TOP_STAMPS)/pin-repair FORCE
+	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_route.odb TOP_ECO=$(TOP_ECO) -- $< $(TOP_ECO_HOOKS) $(TOP_SETTINGS)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/eco $(TOP_BUILD)/5_3_fillcell.odb
+	rm -f $@ $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/reports/eco_pin_repair.rpt
+ifeq ($(TOP_ECO),1)
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(TOP_BUILD)/5_4_eco.odb
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	mv $@ $(TOP_BUILD)/5_5_eco_route.odb
+	$(TOP_ORFS) RUN_SCRIPT=flow/ndt_engine/pin_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_pin_repair \
+		PIN_REPAIR_INPUT=5_5_eco_route.odb PIN_REPAIR_OUTPUT=5_route.odb PIN_REPAIR_REPORT=eco_pin_repair.rpt run
+	test -f $(TOP_BUILD)/reports/eco_pin_repair.rpt
+	test -f $@
+	grep -h '^eco' $(TOP_BUILD)/logs/5_4_eco.log $(TOP_BUILD)/logs/5_5_eco_route.log
+else
+	cp $(TOP_BUILD)/5_3_fillcell.odb $@
+endif
+	$(TOP_ORFS) do-5_route.sdc
+	test -f $(TOP_BUILD)/5_route.sdc
+
+$(eval $(call top_stage,final,eco,6_final.odb,5_route.odb,$(TOP_FINAL_HOOKS) $(TOP_PARTITION_GDS),do-finish do-gds))
 
 top-netlist: $(TOP_BUILD)/1_2_yosys.v
 top-synth: $(TOP_BUILD)/1_synth.odb
@@ -190,7 +223,8 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-detail-route: $(TOP_BUILD)/5_2_route_drt.odb
-top-route: $(TOP_BUILD)/5_route.odb
+top-route: $(TOP_BUILD)/5_3_fillcell.odb
+top-eco: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
 # EARLY SIGN-OFF

@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+# The stage after detailed routing reads 5_2_route_drt.odb and writes
+# 5_2_route.odb; the ECO stage checks its own route with other names.
+set ::pin_repair_input [expr {[env_var_exists_and_non_empty PIN_REPAIR_INPUT] ? $::env(PIN_REPAIR_INPUT) : "5_2_route_drt.odb"}]
+set ::pin_repair_output [expr {[env_var_exists_and_non_empty PIN_REPAIR_OUTPUT] ? $::env(PIN_REPAIR_OUTPUT) : "5_2_route.odb"}]
+set ::pin_repair_report [expr {[env_var_exists_and_non_empty PIN_REPAIR_REPORT] ? $::env(PIN_REPAIR_REPORT) : "pin_repair.rpt"}]
+load_design $::pin_repair_input 5_1_grt.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -130,12 +135,12 @@ proc note { line } {
 }
 
 proc write_report { } {
-  set file [open $::env(REPORTS_DIR)/pin_repair.rpt w]
+  set file [open $::env(REPORTS_DIR)/$::pin_repair_report w]
   puts $file [join $::report \n]
   close $file
 }
 
-note "[$block getName] from $::env(RESULTS_DIR)/5_2_route_drt.odb"
+note "[$block getName] from $::env(RESULTS_DIR)/$::pin_repair_input"
 lassign [find_open_pins $block] checked open_before
 note "block pins checked: $checked"
 note "open pins before: [llength $open_before]"
@@ -390,4 +395,4 @@ if { [llength $open_after] > 0 } {
 if { ![design_is_routed] } {
   error "pin repair: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::pin_repair_output

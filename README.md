@@ -45,7 +45,7 @@ Every level is built with `make` from the project's root, and its databases stay
 |---|---|
 | `make lane-STAGE`, `make frontend-STAGE` | the partition through `synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `eco` or `final`, in `build/ndt_lane/` or `build/ndt_frontend/`. The ECO stage repairs the routed database and routes it again on the lane (`ndt_lane_ECO = 1`, run lane-closure-eco); on the front end (`ndt_frontend_ECO = 0`) it passes the filled database on. `PARTITION_ECO=0` or `1` on the command line sets both. Each partition runs at a fixed thread count (lane 8, front end 4). |
 | `make top-views` | abstract and slow, typical and fast Liberty of each partition at the stage `ABSTRACT_SOURCE` (default `6_final`), in `build/ndt_engine/views/`. The abstract carries the M6 supply straps cut into 5.4 um pieces, so that the drop analysis spreads the partition current along them. |
-| `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. |
+| `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route`, `eco` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. `eco` (on by default, `TOP_ECO = 1`) repairs the routed top on its own extraction with the partitions' ECO script, routes it again and checks its pins the same way; it has been tried only as far as its repair, on a copy of run engine-closure-route. |
 | `make revb-STAGE` | revision B of the top through `plan` to `final`, in `build/ndt_engine_revb/`, from the base's netlist and partition views |
 | `make signoff-revb`, `make revision-b` | revision B's sign-off run, and its comparison with the base (`scripts/check_revision_b.py`) |
 | `make handoff` | GDS, abstract LEF, netlist with the partitions' netlists, Liberty and SPEF for each corner, and SDC for `func` and `shift` of the final top of each revision, in `build/handoff/base/` and `build/handoff/revb/` |
