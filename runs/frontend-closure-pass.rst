@@ -59,5 +59,20 @@ The hold slack fell from 12.0 to 6.9 ps because same-leaf scan links are now
 repaired to 10 ps rather than 20. Flat timing of the whole engine has not
 been run on this database; it reads hold inside a block 4 to 6 ps worse.
 
+
+Signed off again
+----------------
+
+The partition's sign-off run counts the engine's RTL among its inputs,
+since its bench runs through the top, so the scan buffer's select change
+(commit a277f72) made the top's ``levels`` check read its earlier report
+as out of date. Its final database and GDS had also been written again
+after this run, when the new ECO stage copied the filled database through
+(no cell or wire changed), and ``levels`` found no run that had judged that
+GDS. The layout was signed off again on the new RTL, with the same
+figures::
+
+    SIGNOFF PASS ndt_frontend: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
 .. image:: ../doc/images/ndt_frontend.png
    :width: 300

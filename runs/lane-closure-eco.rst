@@ -93,5 +93,17 @@ The hold margin inside the lane, +10.9 ps at FF, covers the 4 to 6 ps by
 which hold inside a block reads worse in flat timing than alone. Flat timing
 has not been run on this database; it waits for the top.
 
+
+Signed off again
+----------------
+
+The partition's sign-off run counts the engine's RTL among its inputs,
+since its bench runs through the top, so the scan buffer's select change
+(commit a277f72) made the top's ``levels`` check read its earlier report
+as out of date. The same layout was signed off again on that RTL, with the
+same figures::
+
+    SIGNOFF PASS ndt_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
 .. image:: ../doc/images/ndt_lane.png
    :width: 300
