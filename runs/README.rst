@@ -219,3 +219,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0 (before the ECO)
      - 111,962 (flow, partitions included)
+   * - `engine-eco-slew-clock <engine-eco-slew-clock.rst>`_
+     - ECO stage again on the routed top (slew margin, front-end setup margin, one redundant clock buffer), check-only sign-off of clocks, electrical and slack: slew and clocks met, setup missed
+     - -5.6
+     - -7.5
+     - +5.3
+     - 0
+     - 0
+     - not read

@@ -102,6 +102,21 @@ proc repair_design { args } {
   eco_repair_design {*}$args
 }
 
+# Setup margin. The partitions' script repairs setup to 10 ps. On the top,
+# the new route of every net that follows the repair moved the worst setup
+# path from +10.6 ps in the repair to -5.6 ps in the extraction of the new
+# route (run engine-eco-slew-clock: a corridor register into the map
+# buffer's head_data, behind slew buffers that the repair had added), so
+# the top's repair keeps 25 ps.
+rename repair_timing eco_repair_timing
+proc repair_timing { args } {
+  set at [lsearch -exact $args -setup_margin]
+  if { $at >= 0 } {
+    lset args [expr { $at + 1 }] 25
+  }
+  eco_repair_timing {*}$args
+}
+
 rename global_route eco_global_route
 proc global_route { args } {
   if { "-end_incremental" in $args } {
@@ -114,6 +129,8 @@ rename global_route {}
 rename eco_global_route global_route
 rename repair_design {}
 rename eco_repair_design repair_design
+rename repair_timing {}
+rename eco_repair_timing repair_timing
 
 if { [llength $changed] > 0 } {
   source $::env(FASTROUTE_TCL)
