@@ -227,3 +227,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - not read
+   * - `engine-eco-margin <engine-eco-margin.rst>`_
+     - ECO stage again with a 25 ps setup margin, check-only sign-off of clocks, electrical and slack: slew met, setup and one clock bound missed
+     - -9.3
+     - -188.4
+     - +2.0
+     - 0
+     - 0
+     - not read
