@@ -235,3 +235,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - not read
+   * - `engine-revb-read-mux <engine-revb-read-mux.rst>`_
+     - revision B with its read mux set by the front end, GDS, sign-off of clocks, electrical, slack and frozen: setup and hold met, 24 port registers over the clock bound, one slew pin, frozen table to correct
+     - +23.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 111,936 (flow, partitions included)

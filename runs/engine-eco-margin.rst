@@ -90,5 +90,30 @@ extraction has to be read from a session of its own. Until then the
 database of this run is the top's latest, and neither it nor the two runs
 before passes ``slack`` and ``clocks`` together.
 
+Trial on a copy: a route that keeps the wires
+---------------------------------------------
+
+To see whether the detailed router keeps the wires that it finds, a copy
+of this run's routed database before the ECO (``5_3_fillcell.odb``) was
+loaded in a session of its own, its fill removed, the wires of 300 signal
+nets (every hundredth) removed, and ``detailed_route`` run with the ECO
+route's settings at eight threads, without any extraction in the session::
+
+    INCR unrouted 300 nets
+        Completing 10% with 13 violations.
+    [INFO DRT-0199]   Number of violations = 198.
+    [INFO DRT-0199]   Number of violations = 0.
+    INCR drt 3528 s, violations 0
+
+Comparing the result with the input, 33,802 of 33,909 routed nets kept
+their wire length exactly and 107 changed, among them the 300 that were
+routed again. The router keeps existing wires, so an ECO route can leave
+every net that the repair does not touch as it is; it took as long as a
+full route (59 minutes), because it walks the whole block. The M2 patches
+that an extraction drops (``flow/common/eco_route.tcl``) were not part of
+the trial, so the extraction must stay out of the session that writes the
+database. This was a trial on a copy with a script outside the
+repository; no flow file uses it yet.
+
 Not run on this database: the rest of the sign-off, flat timing and the own
 checks.
