@@ -51,6 +51,13 @@ signoff/ndt_engine_revb.bumps.toml: $(TOP_STAMPS)/plan $(TOP_LANE_VIEW) $(TOP_FR
 		--revision B --bumps $@ >/dev/null
 endif
 
+# FROZEN TABLE
+# The scan links that revision B stitches anew, from both final databases.
+.PHONY: revb-frozen
+revb-frozen:
+	$(ODB_PYTHON) scripts/revb_frozen_links.py $(REVB_BASE)/6_final.odb $(REVB_BUILD)/6_final.odb \
+		signoff/ndt_engine_revb.frozen.toml
+
 # SIGN-OFF
 .PHONY: signoff-build-ndt_engine_revb signoff-run-ndt_engine_revb signoff-revb
 

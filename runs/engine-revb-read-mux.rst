@@ -122,10 +122,41 @@ misses:
   at 62.2 ps. The tree is the base's tree script on revision B's
   placement; the port registers' taps were not read yet;
 - one slew pin, 325.8 ps against 320 ps;
-- the frozen table: the top's chains 20 to 24, stitched again by location,
-  change 3,166 registers' scan inputs, and the check reports them by the
-  chains' outputs and registers, not by the ``*/SI`` pins that the table
-  names, so the table has to list the names as the check prints them.
+- the frozen table, as first written: the top's chains 20 to 24, stitched
+  again by location, change 3,166 registers' scan inputs, and the check
+  reports them by the chains' outputs and registers, not by the ``*/SI``
+  pins that the table named (corrected below).
+
+Frozen table, corrected
+-----------------------
+
+``scripts/revb_frozen_links.py`` (``make revb-frozen``) follows every
+register's SI pin and every scan_out port back through buffers and
+inverters to its source in the base's and revision B's final databases and
+writes revision B's ``[frozen]`` table, included from
+``signoff/ndt_engine_revb.frozen.toml``, with the ones fed from another
+source as exceptions, named as the check prints them::
+
+    revb_frozen_links: 3430 scan links, 3166 fed from another source in revision B
+
+The same count that the check reported. Its first output wrote the
+netlist's escaped brackets inside TOML strings and stopped the run
+(``SIGNOFF ERROR: ... Unescaped '\' in a string``); it now writes the
+names as the check prints them, in literal strings. ``signoff run
+signoff/ndt_engine_revb.toml --only frozen -j 2 --out
+build/signoff/revb_frozentest``::
+
+    FAIL  frozen       5 of 6 items passed, 145 s
+            fail pending/*: nothing fails under the pending row ndt_engine_revb:frozen: remove the row
+            note: logic: frozen.except allows 3166 changes
+            note: pins: frozen.except allows 260 changes
+
+The pending row is removed with this record. A weakness of the table: an
+exception names a whole register, so any other change to the inputs of
+those 3,166 registers would pass the logic comparison too; the list is
+written by hand with ``make revb-frozen`` after a build, not by the
+sign-off run, and equivalence of revision B's netlist is left to its
+``equiv`` check, which has not run on it.
 
 Not run: the rest of revision B's sign-off (DRC, LVS, IR on its bumps,
 equivalence and the RTL checks), its flat timing, ``make revision-b`` and

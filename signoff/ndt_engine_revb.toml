@@ -1,4 +1,4 @@
-include = ["signoff/ndt_engine.limits.toml", "signoff/ndt_engine_revb.bumps.toml"]
+include = ["signoff/ndt_engine.limits.toml", "signoff/ndt_engine_revb.bumps.toml", "signoff/ndt_engine_revb.frozen.toml"]
 design = "design.json"
 patience = 4
 
@@ -15,13 +15,10 @@ gds = "build/ndt_engine_revb/6_final.gds"
 # ECO OF THE BASE
 # Revision B keeps the base's ports, logic and pins. The vox_ pins move
 # with the east edge, at the same heights and in the same order, and the
-# top's chains 20 to 24 are stitched again by location on the new
-# placement, so the links into their flops' SI pins differ.
-[frozen]
-start = "build/ndt_engine/6_final.odb"
-keep = ["ports", "logic", "pin_order", "pins"]
-except = ["vox_*", "*/SI"]
-reason = "revision B gives the east strip to the voxelizer, so the vox_ pins move west with the east edge at their heights and in their order, and the top's own scan chains 20 to 24 are stitched again by location on the new placement"
+# top's own chains are stitched again by location on the new placement.
+# The [frozen] table, with every scan link that this changes, is written
+# by scripts/revb_frozen_links.py (make revb-frozen) into
+# signoff/ndt_engine_revb.frozen.toml.
 
 # OUTLINE OF REVISION B
 # Its die area, strip and aspect goals follow the base's width, so the

@@ -6,7 +6,7 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from the commit that records run engine-eco-margin and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the top's run engine-closure-pass, built with this flow on the final partitions and signed off whole, and its two ECO runs after it, engine-eco-slew-clock and engine-eco-margin, each read by a sign-off run of `clocks`, `electrical` and `slack` alone. Both partitions pass sign-off. The top is not signed off: no one of its databases has met setup and the port-register clock bound together. engine-closure-pass met setup (+11.6 ps) and missed the clock bound by 13 ps and the slew limit on six pins; the two ECO runs cleared the slew pins and, once, the clock bound (engine-eco-slew-clock, 46.2 ps against 47.05), but their new route of every net lost 16 to 35 ps of setup after the repair. Flat timing (on engine-closure-pass) misses setup by 11.6 ps on 4 paths into the front end. Revision B, built again with the scan buffer's read mux set by the front end (run engine-revb-read-mux), meets setup and hold at sign-off and misses the port-register clock bound (24 registers), one slew pin and its frozen table's exception; the rest of its sign-off has not run. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
+Figures come from the commit that records run engine-eco-margin and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the top's run engine-closure-pass, built with this flow on the final partitions and signed off whole, and its two ECO runs after it, engine-eco-slew-clock and engine-eco-margin, each read by a sign-off run of `clocks`, `electrical` and `slack` alone. Both partitions pass sign-off. The top is not signed off: no one of its databases has met setup and the port-register clock bound together. engine-closure-pass met setup (+11.6 ps) and missed the clock bound by 13 ps and the slew limit on six pins; the two ECO runs cleared the slew pins and, once, the clock bound (engine-eco-slew-clock, 46.2 ps against 47.05), but their new route of every net lost 16 to 35 ps of setup after the repair. Flat timing (on engine-closure-pass) misses setup by 11.6 ps on 4 paths into the front end. Revision B, built again with the scan buffer's read mux set by the front end (run engine-revb-read-mux), meets setup and hold at sign-off and misses the port-register clock bound (24 registers) and one slew pin; its frozen table now lists the 3,166 scan links that it stitches anew and passes; the rest of its sign-off has not run. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Every level is built with `make` from the project's root, and its databases stay
 | `make top-views` | abstract and slow, typical and fast Liberty of each partition at the stage `ABSTRACT_SOURCE` (default `6_final`), in `build/ndt_engine/views/`. The abstract carries the M6 supply straps cut into 5.4 um pieces, so that the drop analysis spreads the partition current along them. |
 | `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route`, `eco` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. `eco` (on by default, `TOP_ECO = 1`) repairs the routed top on its own extraction with the partitions' ECO script through `flow/ndt_engine/eco.tcl`, which makes the new guides by a full global route (run engine-closure-pass), keeps a 35% slew margin and a 25 ps setup margin, times the front end's inputs with 35 ps more setup uncertainty (`flow/ndt_engine/eco_constraints.tcl`) and first removes a group clock buffer that only drives another beside it in front of registers (runs engine-eco-slew-clock, engine-eco-margin); it then routes the block again and checks its pins the same way. |
 | `make revb-STAGE` | revision B of the top through `plan` to `final`, in `build/ndt_engine_revb/`, from the base's netlist and partition views. Its placement sets the 256 last gates of the scan buffer's read mux beside their front-end pins and locks them for global placement (`flow/ndt_engine/revb_read_mux.tcl`, `revb_global_place.tcl`; run engine-revb-read-mux). |
-| `make signoff-revb`, `make revision-b` | revision B's sign-off run, and its comparison with the base (`scripts/check_revision_b.py`) |
+| `make signoff-revb`, `make revision-b`, `make revb-frozen` | revision B's sign-off run, its comparison with the base (`scripts/check_revision_b.py`), and its `[frozen]` table with the scan links that it stitches anew, written from both final databases (`scripts/revb_frozen_links.py`, run by hand after a build) |
 | `make handoff` | GDS, abstract LEF, netlist with the partitions' netlists, Liberty and SPEF for each corner, and SDC for `func` and `shift` of the final top of each revision, in `build/handoff/base/` and `build/handoff/revb/` |
 | `make signoff` | every level rebuilt to GDS, the partitions side by side, both revisions of the top on views of the final partitions, `signoff run` on each level (the partitions' runs beside the tops' builds) and the project's own checks (`OWN_CHECKS`), with a summary in `build/signoff/summary.txt`. It takes many hours and fails when any step fails. |
 | `make ci` | the checks under Test |
@@ -74,7 +74,7 @@ Open:
 
 - The top's setup and port-register clock bound (`signoff/pending`). The top's ECO stage repairs the routed database and then removes every signal and clock wire and routes the block again; between its repair and sign-off, setup moved by -16.2 ps (run engine-eco-slew-clock) and -34.9 ps (run engine-eco-margin, with a 25 ps margin), and one port register by 4 ps, so the stage cannot be judged before its route. The latest database (engine-eco-margin) misses setup by 9.3 ps on 32 endpoints and the clock bound by 3.2 ps on two port registers. The next step is an ECO route that keeps the wires of the nets the repair does not change. Only the three items were read on the two ECO runs' databases; the rest of the sign-off, flat timing and the own checks ran on engine-closure-pass.
 - Flat timing misses setup by 11.6 ps at SS on 4 endpoints (engine-closure-pass), from the scan buffer's select registers into the front end's record registers, which the top's sign-off on the front end's view reads 16 to 33 ps better; each path carries a hold buffer of 84.8 ps inside the front end. The top's ECO repair now keeps 35 ps more setup at the front end's clock pin; flat timing has not been run since. Flat hold, the shift mode, the clock-skew check (partitions within 23 ps of the top's mean) and the IR split pass.
-- Revision B (run engine-revb-read-mux): setup +23.0 ps and hold +7.9 ps at sign-off, but 24 port registers over the clock bound (worst 62.2 ps at SS), one slew pin at 325.8 ps, and the frozen table's exception names the restitched chains' SI pins where the check reports registers and chain outputs. DRC, LVS, IR on its bumps, equivalence, flat timing, `make revision-b` and its hand-off views have not run on it.
+- Revision B (run engine-revb-read-mux): setup +23.0 ps and hold +7.9 ps at sign-off, but 24 port registers over the clock bound (worst 62.2 ps at SS), and one slew pin at 325.8 ps; its frozen table passes with the 3,166 restitched scan links listed by `make revb-frozen`. DRC, LVS, IR on its bumps, equivalence, flat timing, `make revision-b` and its hand-off views have not run on it.
 - No single `make signoff` has yet run from a clean checkout.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
