@@ -115,5 +115,24 @@ the trial, so the extraction must stay out of the session that writes the
 database. This was a trial on a copy with a script outside the
 repository; no flow file uses it yet.
 
-Not run on this database: the rest of the sign-off, flat timing and the own
-checks.
+Flat timing of this database, from the check-only sign-off run's layout
+and extraction (``python3 scripts/flat_timing.py --top
+build/signoff/ndt_engine_s8p --out build/checks/flat_timing_eco --jobs 3
+--threads 2``)::
+
+    func   SS       -0.0112    -0.2044       35     0.0194     0.0000        0        0.000
+    func   FF        0.1627     0.0000        0     0.0020     0.0000        0        0.000
+
+The worst path still runs from ``u_scan_buffer/select_pair[0]`` into the
+front end, now through ``sbuf_rd_data[10]``: its last gate,
+``u_scan_buffer/_5718_`` (NAND2x2), stands about 115 um from its pin and
+drives 16.5 fF with a 116.5 ps slew, and the hold buffer behind the pin
+inside the front end (``u_frontend/hold2958``, HB4xp67) then takes
+129.8 ps. The front end's view does not carry that dependence on the input
+slew, so the 35 ps of uncertainty that the ECO repair added at the front
+end's clock pin did not reach these paths; the other 34 endpoints are the
+top's own corridor paths. Revision B, whose read-mux gates are set by their
+pins, passes flat timing at every corner (run engine-revb-read-mux), which
+points to the same placement of the read mux in the base.
+
+Not run on this database: the rest of the sign-off and the own checks.

@@ -6,11 +6,11 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from the commit that records run engine-eco-margin and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the top's run engine-closure-pass, built with this flow on the final partitions and signed off whole, and its two ECO runs after it, engine-eco-slew-clock and engine-eco-margin, each read by a sign-off run of `clocks`, `electrical` and `slack` alone. Both partitions pass sign-off. The top is not signed off: no one of its databases has met setup and the port-register clock bound together. engine-closure-pass met setup (+11.6 ps) and missed the clock bound by 13 ps and the slew limit on six pins; the two ECO runs cleared the slew pins and, once, the clock bound (engine-eco-slew-clock, 46.2 ps against 47.05), but their new route of every net lost 16 to 35 ps of setup after the repair. Flat timing (on engine-closure-pass) misses setup by 11.6 ps on 4 paths into the front end. Revision B, built again with the scan buffer's read mux set by the front end (run engine-revb-read-mux), meets setup and hold at sign-off and misses the port-register clock bound (24 registers) and one slew pin; its frozen table now lists the 3,166 scan links that it stitches anew and passes; the rest of its sign-off has not run. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
+Figures come from the commit that records run engine-eco-margin and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the top's run engine-closure-pass, built with this flow on the final partitions and signed off whole, and its two ECO runs after it, engine-eco-slew-clock and engine-eco-margin, each read by a sign-off run of `clocks`, `electrical` and `slack` alone. Both partitions pass sign-off. The top is not signed off: no one of its databases has met setup and the port-register clock bound together. engine-closure-pass met setup (+11.6 ps) and missed the clock bound by 13 ps and the slew limit on six pins; the two ECO runs cleared the slew pins and, once, the clock bound (engine-eco-slew-clock, 46.2 ps against 47.05), but their new route of every net lost 16 to 35 ps of setup after the repair. Flat, the latest base misses setup by 11.2 ps on 35 endpoints, the worst into the front end behind misplaced read-mux gates. Revision B, built again with the scan buffer's read mux set by the front end (run engine-revb-read-mux), meets setup and hold at sign-off and misses the port-register clock bound (24 registers) and one slew pin; its frozen table now lists the 3,166 scan links that it stitches anew and passes; the rest of its sign-off has not run. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
-| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +11.6 ps, hold +7.1 ps at FF in engine-closure-pass, then -5.6 ps (3 endpoints) and -9.3 ps (32 endpoints, hold +2.0 ps) after the two ECO runs' new routes; flat setup -11.6 ps at SS on 4 endpoints into the front end, hold +7.1 ps at FF (`make flat-timing`, on engine-closure-pass) | frontend-closure-pass, lane-closure-eco, engine-closure-pass, engine-eco-slew-clock, engine-eco-margin | sign-off: setup +23.0 ps at SS, hold +7.9 ps (engine-revb-read-mux, after the read mux was set by the front end; -110.7 ps before, in engine-revb-first-route); flat timing not run |
+| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +11.6 ps, hold +7.1 ps at FF in engine-closure-pass, then -5.6 ps (3 endpoints) and -9.3 ps (32 endpoints, hold +2.0 ps) after the two ECO runs' new routes; flat setup -11.6 ps at SS on 4 endpoints into the front end, hold +7.1 ps at FF (`make flat-timing`, on engine-closure-pass), and -11.2 ps on 35 endpoints, hold +2.0 ps at FF on engine-eco-margin | frontend-closure-pass, lane-closure-eco, engine-closure-pass, engine-eco-slew-clock, engine-eco-margin | sign-off: setup +23.0 ps at SS, hold +7.9 ps; flat setup +2.1 ps at SS, hold +7.9 ps at FF (engine-revb-read-mux, after the read mux was set by the front end; -110.7 ps before, in engine-revb-first-route) |
 | fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-closure-pass | not built |
 | modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800), of the lane (4 x 1,693) and of the top (25 chains, 33,694 flops) | frontend-closure-pass, lane-closure-eco, engine-closure-pass, `make scan-shift-LEVEL` | not built |
 | uncertainty 28 ps setup, 8 ps hold | in every SDC, checked by `sdc` in every run | `signoff run` (sdc) | the base's SDC |
@@ -73,8 +73,8 @@ Closed: both partitions pass their whole sign-off runs, the front end in run fro
 Open:
 
 - The top's setup and port-register clock bound (`signoff/pending`). The top's ECO stage repairs the routed database and then removes every signal and clock wire and routes the block again; between its repair and sign-off, setup moved by -16.2 ps (run engine-eco-slew-clock) and -34.9 ps (run engine-eco-margin, with a 25 ps margin), and one port register by 4 ps, so the stage cannot be judged before its route. The latest database (engine-eco-margin) misses setup by 9.3 ps on 32 endpoints and the clock bound by 3.2 ps on two port registers. The next step is an ECO route that keeps the wires of the nets the repair does not change. Only the three items were read on the two ECO runs' databases; the rest of the sign-off, flat timing and the own checks ran on engine-closure-pass.
-- Flat timing misses setup by 11.6 ps at SS on 4 endpoints (engine-closure-pass), from the scan buffer's select registers into the front end's record registers, which the top's sign-off on the front end's view reads 16 to 33 ps better; each path carries a hold buffer of 84.8 ps inside the front end. The top's ECO repair now keeps 35 ps more setup at the front end's clock pin; flat timing has not been run since. Flat hold, the shift mode, the clock-skew check (partitions within 23 ps of the top's mean) and the IR split pass.
-- Revision B (run engine-revb-read-mux): setup +23.0 ps and hold +7.9 ps at sign-off, but 24 port registers over the clock bound (worst 62.2 ps at SS), and one slew pin at 325.8 ps; its frozen table passes with the 3,166 restitched scan links listed by `make revb-frozen`. DRC, LVS, IR on its bumps, equivalence, flat timing, `make revision-b` and its hand-off views have not run on it.
+- Flat timing of the base misses setup by 11.2 ps at SS on 35 endpoints (engine-eco-margin; -11.6 ps on 4 in engine-closure-pass): the worst paths run from the scan buffer's select registers to read-mux gates placed up to 115 um from their front-end pins, whose slow edge makes the hold buffer inside the front end behind each pin take up to 130 ps, which the front end's view does not show; the 35 ps that the ECO repair adds at the front end's clock pin did not reach them. Revision B, with its read mux set by the pins, passes flat timing at every corner, so the next base build takes the same placement. Flat hold, the shift mode, the clock-skew check (partitions within 23 ps of the top's mean, on engine-closure-pass) and the IR split pass.
+- Revision B (run engine-revb-read-mux): setup +23.0 ps and hold +7.9 ps at sign-off, but 24 port registers over the clock bound (worst 62.2 ps at SS), and one slew pin at 325.8 ps; its frozen table passes with the 3,166 restitched scan links listed by `make revb-frozen`. It passes flat timing at every corner. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
 - No single `make signoff` has yet run from a clean checkout.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
