@@ -103,7 +103,7 @@ TOP_PLACE_GP_HOOKS = flow/ndt_engine/scan_stitch.tcl
 TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/ndt_engine/corridor_repeaters.tcl flow/common/post_detail_place.tcl
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
-TOP_ECO_HOOKS = flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
+TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
 # Revision B sets the read mux's last gates by their pins before global
 # placement and frees them after it, through hooks of its own that run the
@@ -192,10 +192,11 @@ $(TOP_BUILD)/5_3_fillcell.odb: $(TOP_STAMPS)/pin-repair $(TOP_BUILD)/5_2_route_d
 	test -f $@
 
 # ECO
-# TOP_ECO = 1 repairs the routed and filled top on its own extraction with
-# the partitions' ECO script (slew, then setup, then hold; through
-# flow/ndt_engine/eco.tcl, which makes the new guides by a full global
-# route), routes it again,
+# TOP_ECO = 1 extracts the routed and filled top in a session of its own
+# (flow/ndt_engine/eco_extract.tcl), repairs it on that extraction with the
+# partitions' ECO script (slew, then setup, then hold; through
+# flow/ndt_engine/eco.tcl, which removes only the wires of the nets that the
+# repair touched), routes those nets over the kept wires,
 # and checks and mends the block pins of that route as the stage above does,
 # writing 5_route.odb. On a copy of run engine-closure-route the repair read
 # sign-off's figures before it and setup +10.5 ps, hold +10.2 ps and no slew
@@ -208,8 +209,11 @@ $(TOP_STAMPS)/eco: $(TOP_STAMPS)/pin-repair FORCE
 	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_route.odb TOP_ECO=$(TOP_ECO) -- $< $(TOP_ECO_HOOKS) $(TOP_SETTINGS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/eco $(TOP_BUILD)/5_3_fillcell.odb
-	rm -f $@ $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/reports/eco_pin_repair.rpt
+	rm -f $@ $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/reports/eco_pin_repair.rpt \
+		$(TOP_BUILD)/5_4_eco_before.spef
 ifeq ($(TOP_ECO),1)
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
+	test -s $(TOP_BUILD)/5_4_eco_before.spef
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_BUILD)/5_4_eco.odb
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run

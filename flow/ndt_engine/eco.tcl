@@ -1,17 +1,48 @@
 # ECO REPAIR OF THE TOP
-# The top runs the partitions' ECO script (flow/common/eco.tcl) with one
-# difference in its global route. On the routed top of run
-# engine-closure-pass the incremental global route that closes the repair
-# stopped with GRT-0116 (congestion), although the full global route of the
-# same placement had no overflow on any layer (11.6% usage): the
-# incremental router is started on a database that still carries the
-# detailed wires. Since the script then removes every signal wire and the
-# block is routed again from its guides, the guides are made here by a new
-# full global route of the repaired placement, with the settings of the
-# flow's global route stage, which fails on any overflow as that stage
-# does. The incremental route is only closed, with congestion allowed.
+# The top runs the partitions' ECO script (flow/common/eco.tcl) with the
+# differences below, which keep the routed wires of every net that the
+# repair leaves alone.
 #
-# Three further differences, each from the sign-off of the same run:
+# Kept wires. The partitions' script removes every signal wire once any
+# cell has changed and routes the block again. On the top that new route
+# of every net, clock nets included, took the worst setup path from +25.6 ps
+# in the repair to -9.3 ps and moved a port register from 46.2 to 50.2 ps
+# after the mean (run engine-eco-margin): the repair's timing does not
+# survive a new route of the whole block. Here only the nets that the repair
+# touched lose their wires: the nets of new, resized or moved cells and the
+# nets whose connections changed (buffers removed, pins swapped). The
+# detailed router then routes those and keeps the others, as it did on a
+# copy of the routed top with 300 nets unrouted (33,802 of 33,909 nets kept
+# their wires exactly and no violation was left; recorded in run
+# engine-eco-margin). The changed nets get their guides from the closing
+# incremental global route, with congestion allowed, since the kept wires
+# stay in the database that it starts from (GRT-0116 on run
+# engine-closure-pass). A new full global route would replace the guides of
+# the kept nets too.
+#
+# Extraction in a session of its own. OpenRCX rewrites every wire that it
+# extracts and drops the router's M2 patches at stacked V1 and V2 vias, so a
+# database that has been extracted cannot pass its kept wires on. The
+# routed block is extracted by flow/ndt_engine/eco_extract.tcl in the
+# session before this one, and this session reads that file where the
+# partitions' script extracts.
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+if { ![file exists $eco_spef] || [file size $eco_spef] == 0 } {
+  error "eco: $eco_spef from the extraction session is missing"
+}
+rename extract_parasitics eco_extract_parasitics
+proc extract_parasitics { args } {
+  puts "eco: the routed wires were extracted in a session of their own"
+}
+rename write_spef eco_write_spef
+proc write_spef { file } {
+  if { [file normalize $file] ne [file normalize $::eco_spef] } {
+    error "eco: $file is not the extraction session's file"
+  }
+}
+#
+# Three further differences, each from the sign-off of run
+# engine-closure-pass:
 #
 # Slew margin. Six scan-buffer pins ended over the 320 ps slew limit at SS
 # (worst 364 ps). Their nets read at most 254 ps in the ECO's extraction of
@@ -92,8 +123,63 @@ proc net_input_iterms { net } {
   }
   return $loads
 }
+# The connections of every signal net before the repair, as instance and
+# pin names, and the nets that lose their wires after it.
+proc net_connections { block } {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set connections [$net getName] [lsort $terms]
+  }
+  return $connections
+}
+proc nets_to_reroute { block changed_insts } {
+  set reroute [dict create]
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  set now [net_connections $block]
+  dict for {name terms} $now {
+    if { ![dict exists $::eco_connections $name] || [dict get $::eco_connections $name] ne $terms } {
+      dict set reroute $name 1
+    }
+  }
+  return $reroute
+}
+# The partitions' script legalizes the changed cells and then removes the
+# wire of every signal net. The set of nets to route again is taken once the
+# cells have their places, and only their wires are removed.
+rename detailed_placement eco_detailed_placement
+proc detailed_placement { args } {
+  eco_detailed_placement {*}$args
+  set ::eco_reroute [nets_to_reroute [ord::get_db_block] $::changed]
+  set ::eco_wires_removed 0
+}
+rename odb::dbWire_destroy odb::eco_dbWire_destroy
+proc odb::dbWire_destroy { wire } {
+  if { [dict exists $::eco_reroute [[$wire getNet] getName]] } {
+    odb::eco_dbWire_destroy $wire
+    incr ::eco_wires_removed
+  }
+}
+
 rename repair_design eco_repair_design
 proc repair_design { args } {
+  set ::eco_connections [net_connections [ord::get_db_block]]
   set names [redundant_clock_buffers [ord::get_db_block]]
   puts "eco: [llength $names] redundant clock buffers: $names"
   if { [llength $names] > 0 } {
@@ -120,6 +206,9 @@ proc repair_timing { args } {
 rename global_route eco_global_route
 proc global_route { args } {
   if { "-end_incremental" in $args } {
+    if { [info exists ::eco_wires_removed] } {
+      puts "eco: the wires of $::eco_wires_removed nets were removed, the other nets keep theirs"
+    }
     lappend args -allow_congestion
   }
   eco_global_route {*}$args
@@ -131,10 +220,11 @@ rename repair_design {}
 rename eco_repair_design repair_design
 rename repair_timing {}
 rename eco_repair_timing repair_timing
-
-if { [llength $changed] > 0 } {
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30 -verbose \
-    -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-}
+rename detailed_placement {}
+rename eco_detailed_placement detailed_placement
+rename odb::dbWire_destroy {}
+rename odb::eco_dbWire_destroy odb::dbWire_destroy
+rename extract_parasitics {}
+rename eco_extract_parasitics extract_parasitics
+rename write_spef {}
+rename eco_write_spef write_spef
