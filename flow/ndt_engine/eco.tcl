@@ -162,7 +162,10 @@ proc nets_to_reroute { block changed_insts } {
 }
 # The partitions' script legalizes the changed cells and then removes the
 # wire of every signal net. The set of nets to route again is taken once the
-# cells have their places, and only their wires are removed.
+# cells have their places, and only their wires are removed. On the base top
+# (run engine-eco-keep-wires) the repair had already dropped the wires of
+# every net that it edited, so this removed none; it stays as the guard
+# that no changed net keeps a wire.
 rename detailed_placement eco_detailed_placement
 proc detailed_placement { args } {
   eco_detailed_placement {*}$args
@@ -177,10 +180,50 @@ proc odb::dbWire_destroy { wire } {
   }
 }
 
+# Late single registers. The tree script's long-net split can give a group
+# buffer to one register alone, which then sees one stage more than its
+# neighbours: on revision B, u_vox_buffer/head_data[255] sat 62.2 ps after
+# the port registers' mean at SS behind such a buffer (clkgroup_46, 0.5 fF
+# of load; run engine-revb-read-mux). A group buffer whose only load is a
+# register clock pin more than late_register_bound after the mean of the
+# core clock's registers, at the slow corner of this extraction, is
+# removed too, so that the register hangs on the group's driver.
+set late_register_bound 35.0
+proc late_single_buffers { block } {
+  sta::worst_slack_cmd max
+  set mean [mean_clock_arrival core_clk slow]
+  set found {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkgroup_* [$inst getName]] } {
+      continue
+    }
+    set loads [net_input_iterms [clock_buffer_output $inst]]
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    set load [lindex $loads 0]
+    if { ![[[$load getInst] getMaster] isSequential] } {
+      continue
+    }
+    set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if { ![dict exists $arrivals core_clk slow] } {
+      continue
+    }
+    set late [expr { [dict get $arrivals core_clk slow] * 1e12 - $mean }]
+    if { $late > $::late_register_bound } {
+      puts [format "eco: %s drives only %s, %.1f ps after the mean" [$inst getName] \
+        [[$load getInst] getName] $late]
+      lappend found [$inst getName]
+    }
+  }
+  return $found
+}
 rename repair_design eco_repair_design
 proc repair_design { args } {
   set ::eco_connections [net_connections [ord::get_db_block]]
   set names [redundant_clock_buffers [ord::get_db_block]]
+  lappend names {*}[late_single_buffers [ord::get_db_block]]
   puts "eco: [llength $names] redundant clock buffers: $names"
   if { [llength $names] > 0 } {
     remove_buffers [get_cells $names]
@@ -207,7 +250,20 @@ rename global_route eco_global_route
 proc global_route { args } {
   if { "-end_incremental" in $args } {
     if { [info exists ::eco_wires_removed] } {
-      puts "eco: the wires of $::eco_wires_removed nets were removed, the other nets keep theirs"
+      set kept 0
+      set bare 0
+      foreach net [[ord::get_db_block] getNets] {
+        if { [$net getSigType] in {POWER GROUND} } {
+          continue
+        }
+        if { [$net getWire] ne "NULL" } {
+          incr kept
+        } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+          incr bare
+        }
+      }
+      puts "eco: $kept nets keep their wires, $bare nets have none and are routed again\
+        ($::eco_wires_removed of them removed here, the others by the repair)"
     }
     lappend args -allow_congestion
   }

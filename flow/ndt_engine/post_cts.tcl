@@ -648,10 +648,21 @@ proc split_long_tree_nets {block} {
 # gets as many BUFx12 in front of it as the least room below it allows, the
 # room of a register group being how far its mean arrival lies under the
 # target, the tree_percentile point of the tree's arrivals at the slow
-# corner. Registers on a net that also drives buffers get a delay buffer of
-# their own. Groups later than the target are left alone, so the spread
-# ends near that of the latest fifth.
+# corner, or tree_tail under the tree's latest register if that is later.
+# Registers on a net that also drives buffers get a delay buffer of their
+# own. Groups later than the target are left alone.
+#
+# With the percentile alone the spread ended near that of the latest fifth,
+# and a late group stayed as far after the mean as it was after the target:
+# on revision B the ungated registers reached 512 to 608 ps against a
+# target of 527 ps, and 24 port registers ended more than 5% of the period
+# after the mean at sign-off, up to 62.2 ps (run engine-revb-read-mux). The
+# tail bound holds the latest register within tree_tail of the target, so
+# that it ends within the port bound of the registers' mean. On a copy of
+# that run's placement the judged global route read 1 port register over
+# the bound instead of 31 (run engine-tree-tail).
 set ::tree_percentile 0.8
+set ::tree_tail 35.0
 set ::tree_stage_delay 22.0
 
 proc measure_groups {net} {
@@ -764,6 +775,7 @@ proc balance_tree {block root} {
         set arrivals [lsort -real $arrivals]
         if {$target eq {}} {
             set target [lindex $arrivals [expr {int($::tree_percentile * ([llength $arrivals] - 1))}]]
+            set target [expr {max($target, [lindex $arrivals end] - $::tree_tail)}]
         }
         set count [balance_net $block $root $target 0.0]
         puts [format "post_cts: %s pass %d, registers from %.1f to %.1f ps, target %.1f ps, %d delay buffers" \
