@@ -103,7 +103,7 @@ TOP_PLACE_GP_HOOKS = flow/ndt_engine/scan_stitch.tcl
 TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/ndt_engine/corridor_repeaters.tcl flow/common/post_detail_place.tcl
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
-TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
+TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/ndt_engine/eco_route.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
 # Revision B sets the read mux's last gates by their pins before global
 # placement and frees them after it, through hooks of its own that run the
@@ -216,7 +216,8 @@ ifeq ($(TOP_ECO),1)
 	test -s $(TOP_BUILD)/5_4_eco_before.spef
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_BUILD)/5_4_eco.odb
-	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+		ECO_ROUTE_LOG=$(CURDIR)/$(TOP_BUILD)/logs/5_5_eco_route.log run
 	mv $@ $(TOP_BUILD)/5_5_eco_route.odb
 	$(TOP_ORFS) RUN_SCRIPT=flow/ndt_engine/pin_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_pin_repair \
 		PIN_REPAIR_INPUT=5_5_eco_route.odb PIN_REPAIR_OUTPUT=5_route.odb PIN_REPAIR_REPORT=eco_pin_repair.rpt run

@@ -1,24 +1,28 @@
 # ECO REPAIR OF THE TOP
 # The top runs the partitions' ECO script (flow/common/eco.tcl) with the
-# differences below, which keep the routed wires of every net that the
+# differences below, which keep the routed wires of the clock nets that the
 # repair leaves alone.
 #
-# Kept wires. The partitions' script removes every signal wire once any
-# cell has changed and routes the block again. On the top that new route
-# of every net, clock nets included, took the worst setup path from +25.6 ps
-# in the repair to -9.3 ps and moved a port register from 46.2 to 50.2 ps
-# after the mean (run engine-eco-margin): the repair's timing does not
-# survive a new route of the whole block. Here only the nets that the repair
-# touched lose their wires: the nets of new, resized or moved cells and the
-# nets whose connections changed (buffers removed, pins swapped). The
-# detailed router then routes those and keeps the others, as it did on a
-# copy of the routed top with 300 nets unrouted (33,802 of 33,909 nets kept
-# their wires exactly and no violation was left; recorded in run
-# engine-eco-margin). The changed nets get their guides from the closing
+# Kept clock wires. The partitions' script removes every signal wire once
+# any cell has changed and routes the block again. On the top that new
+# route of every net, clock nets included, took the worst setup path from
+# +25.6 ps in the repair to -9.3 ps, a path whose launch clock arrives 55 ps
+# after its capture clock, and moved a port register from 46.2 to 50.2 ps
+# after the mean (run engine-eco-margin): the clock arrivals that the repair
+# timed did not survive. Keeping the wires of every net that the repair did
+# not touch was tried first (run engine-eco-keep-wires): the detailed router
+# kept them, but started from 11,176 violations on the base and 11,905 on
+# revision B against about 5,100 and 6,300 in a route of the whole block,
+# and on revision B it stopped twice with DRT-1231 on a scan pin of a
+# register whose net had kept its wire. So only the clock nets keep their
+# wires, which fixes the clock arrivals that the repair timed, and every
+# other net of the block is routed again from its guides: the nets that the
+# repair did not touch from their guides of the global route stage, which
+# the kept wires follow, and the nets that it changed from the closing
 # incremental global route, with congestion allowed, since the kept wires
 # stay in the database that it starts from (GRT-0116 on run
-# engine-closure-pass). A new full global route would replace the guides of
-# the kept nets too.
+# engine-closure-pass). A clock net that the repair touched (the buffers
+# removed below) is routed again too.
 #
 # Extraction in a session of its own. OpenRCX rewrites every wire that it
 # extracts and drops the router's M2 patches at stacked V1 and V2 vias, so a
@@ -161,11 +165,11 @@ proc nets_to_reroute { block changed_insts } {
   return $reroute
 }
 # The partitions' script legalizes the changed cells and then removes the
-# wire of every signal net. The set of nets to route again is taken once the
-# cells have their places, and only their wires are removed. On the base top
-# (run engine-eco-keep-wires) the repair had already dropped the wires of
-# every net that it edited, so this removed none; it stays as the guard
-# that no changed net keeps a wire.
+# wire of every signal net. The set of nets that the repair touched is taken
+# once the cells have their places, and the wires of every net but the
+# untouched clock nets are removed. (The repair itself drops the wires of
+# the nets that it edits; this set is the guard that no touched clock net
+# keeps one.)
 rename detailed_placement eco_detailed_placement
 proc detailed_placement { args } {
   eco_detailed_placement {*}$args
@@ -174,7 +178,8 @@ proc detailed_placement { args } {
 }
 rename odb::dbWire_destroy odb::eco_dbWire_destroy
 proc odb::dbWire_destroy { wire } {
-  if { [dict exists $::eco_reroute [[$wire getNet] getName]] } {
+  set net [$wire getNet]
+  if { [$net getSigType] ne "CLOCK" || [dict exists $::eco_reroute [$net getName]] } {
     odb::eco_dbWire_destroy $wire
     incr ::eco_wires_removed
   }
@@ -225,8 +230,11 @@ proc repair_design { args } {
   set names [redundant_clock_buffers [ord::get_db_block]]
   lappend names {*}[late_single_buffers [ord::get_db_block]]
   puts "eco: [llength $names] redundant clock buffers: $names"
-  if { [llength $names] > 0 } {
-    remove_buffers [get_cells $names]
+  # One call for each buffer: with two instances in one call,
+  # remove_buffers found neither and went on to remove buffers of its own
+  # choice, and the session crashed (on a copy of revision B's routed top).
+  foreach name $names {
+    remove_buffers [get_cells $name]
   }
   eco_repair_design {*}$args
 }
