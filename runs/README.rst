@@ -243,3 +243,35 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - 111,936 (flow, partitions included)
+   * - `engine-tree-tail <engine-tree-tail.rst>`_
+     - trial of the tree's tail bound on a copy of revision B's placement, judged at global route: 1 port register over the clock bound instead of 31
+     - -285.4 (before repair)
+     - not read
+     - not timed
+     - not read
+     - not routed
+     - not read
+   * - `engine-eco-keep-wires <engine-eco-keep-wires.rst>`_
+     - ECO keeping every untouched net's wire, on both revisions: router started from twice the violations of a whole route and stopped twice with DRT-1231 on revision B; stopped, no sign-off
+     - +25.6 / +25.0 (repair)
+     - 0 (repair)
+     - +10.4 / +10.0 (repair)
+     - not read
+     - not routed
+     - not read
+   * - `engine-tree-tail-rebuild <engine-tree-tail-rebuild.rst>`_
+     - base from the tree with the tail bound and the ECO keeping clock wires, GDS, check-only sign-off of clocks, electrical and slack: all three met; flat setup -3.0 ps
+     - +12.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 111,961 (flow, partitions included)
+   * - `engine-revb-tree-tail-rebuild <engine-revb-tree-tail-rebuild.rst>`_
+     - revision B the same way: slew met, setup -7.6 ps on an input path, 8 port registers over the clock bound
+     - -7.6
+     - -13.7
+     - +3.7
+     - 0
+     - 0
+     - 111,964 (flow, partitions included)
