@@ -103,7 +103,7 @@ TOP_PLACE_GP_HOOKS = flow/ndt_engine/scan_stitch.tcl
 TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/ndt_engine/corridor_repeaters.tcl flow/common/post_detail_place.tcl
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
-TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/ndt_engine/eco_route.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
+TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/ndt_engine/eco_route.tcl flow/ndt_engine/eco_read_spef.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
 # Revision B sets the read mux's last gates by their pins before global
 # placement and frees them after it, through hooks of its own that run the

@@ -67,16 +67,30 @@ input's shared path, two of them from the ECO's hold repair. The ECO's
 repair read +20.8 ps on the same database and its route kept the clock
 wires, so the difference lies in the constraints rather than the route: the
 ECO session reads the constraints, which choose the reference register of
-the port delays (``at_mean_arrival``), before it reads the extraction. That
-is the likely cause; it has not been checked. The ECO's own report after
-the route, which reads its constraints the same way, shows hold -14.3 ps
-at the map inputs, where sign-off reads +3.7 ps. The port registers still
+the port delays (``at_mean_arrival``), before it reads the extraction. A
+session on this run's final database and the flow's extraction, reading the
+ECO's constraints once before and once after the extraction (a script
+outside the repository), shows it::
+
+    read before: u_map_buffer/in_ready$_SDFF_PN0_/D  setup  21.99 (MET)
+                 u_map_buffer/head_data[10]$_DFFE_PP_/D  hold  -14.31 (VIOLATED)
+    read after:  u_map_buffer/in_ready$_SDFF_PN0_/D  setup  -4.82 (VIOLATED)
+                 u_map_buffer/head_data[10]$_DFFE_PP_/D  hold  7.93 (MET)
+
+Read before, the reference register is ``u_map_buffer/in_ready`` itself at
+570.2 ps; read after, ``u_scan_buffer/macro_write_data[49]`` at 597.0 ps,
+26.8 ps later. The ECO's own report after the route, which reads its
+constraints the same way, showed the same -14.3 ps of hold at the map
+inputs, where sign-off reads +3.7 ps. The port registers still
 over the bound are the vox buffer's ``head_data`` 186 to 193 and the
 result path's (52.2 ps at most): the vox buffer's gated tree is balanced
 to its own latest register and its clock gate's feed then sets its mean,
 so that tree's late end stays after the mean of all registers.
 
 Outcome: slew is closed (``ndt_engine_revb:electrical`` removed); the
-slack and clocks rows of revision B carry these figures. Next: the ECO
-reads its constraints again after the extraction, and the gated trees'
-tail bound is taken against the mean of all registers.
+slack and clocks rows of revision B carry these figures. The ECO's sessions
+now read their constraints again once the extraction is read
+(``flow/ndt_engine/eco_read_spef.tcl``); on a copy of this run's routed
+database the ECO then read hold -6.1 ps before its repair instead of
+-26.8 ps. Next: the gated trees' tail bound taken against the mean of all
+registers.

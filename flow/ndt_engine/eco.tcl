@@ -224,6 +224,7 @@ proc late_single_buffers { block } {
   }
   return $found
 }
+source [file join [file dirname [info script]] eco_read_spef.tcl]
 rename repair_design eco_repair_design
 proc repair_design { args } {
   set ::eco_connections [net_connections [ord::get_db_block]]
@@ -292,3 +293,5 @@ rename extract_parasitics {}
 rename eco_extract_parasitics extract_parasitics
 rename write_spef {}
 rename eco_write_spef write_spef
+rename read_spef {}
+rename eco_read_spef read_spef

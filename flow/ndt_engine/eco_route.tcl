@@ -66,4 +66,8 @@ proc detailed_route { args } {
   }
   error "eco route: the router stopped with DRT-1231 in each of $::eco_route_attempts attempts"
 }
+# The report after the route reads the constraints before its extraction,
+# as the ECO's repair did; they are read again after it
+# (eco_read_spef.tcl).
+source [file join [file dirname [info script]] eco_read_spef.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
