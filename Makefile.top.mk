@@ -105,20 +105,19 @@ TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constra
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
 TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/ndt_engine/eco_route.tcl flow/ndt_engine/eco_read_spef.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
-# Revision B sets the read mux's last gates by their pins before global
-# placement and frees them after it, through hooks of its own that run the
-# base's hooks too; the base runs without them.
-TOP_REVB_PLACE_HOOKS = flow/ndt_engine/revb_read_mux.tcl flow/ndt_engine/revb_global_place.tcl
-ifeq ($(TOP_REVISION),B)
-TOP_PLACE_GP_HOOKS += $(TOP_REVB_PLACE_HOOKS)
-TOP_PLACE_HOOKS += $(TOP_REVB_PLACE_HOOKS)
-TOP_ORFS += PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/ndt_engine/revb_read_mux.tcl \
-	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/ndt_engine/revb_global_place.tcl
-endif
+# Both revisions set the read mux's last gates by their pins before global
+# placement and free them after it (read_mux.tcl, global_place.tcl, which
+# runs the scan stitching of config.mk's hook too). They are given here, not
+# in config.mk, which is in every stage's stamp.
+TOP_READ_MUX_HOOKS = flow/ndt_engine/read_mux.tcl flow/ndt_engine/global_place.tcl
+TOP_PLACE_GP_HOOKS += $(TOP_READ_MUX_HOOKS)
+TOP_PLACE_HOOKS += $(TOP_READ_MUX_HOOKS)
+TOP_ORFS += PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/ndt_engine/read_mux.tcl \
+	POST_GLOBAL_PLACE_TCL=$(CURDIR)/flow/ndt_engine/global_place.tcl
 TOP_PARTITION_GDS = $(wildcard $(foreach name,$(TOP_PARTITIONS),build/$(name)/6_final.gds))
 
 TOP_UNSTAMPED = $(filter-out $(TOP_VIEW_HOOKS) $(TOP_SYNTH_HOOKS) $(TOP_FLOORPLAN_HOOKS) $(TOP_PLACE_HOOKS) $(TOP_CTS_HOOKS) \
-	$(TOP_PIN_REPAIR_HOOKS) $(TOP_ECO_HOOKS) $(TOP_FINAL_HOOKS) $(TOP_REVB_PLACE_HOOKS),$(wildcard flow/ndt_engine/*.tcl))
+	$(TOP_PIN_REPAIR_HOOKS) $(TOP_ECO_HOOKS) $(TOP_FINAL_HOOKS),$(wildcard flow/ndt_engine/*.tcl))
 ifneq ($(TOP_UNSTAMPED),)
 $(warning $(TOP_UNSTAMPED) in no stage's stamp of the top)
 endif

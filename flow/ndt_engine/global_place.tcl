@@ -1,7 +1,7 @@
-# GLOBAL PLACEMENT HOOK OF REVISION B
-# The base's hook (the top's scan stitching), then the read mux's last gates,
-# locked by revb_read_mux.tcl for the global placements, are freed for
-# sizing and detailed placement.
+# GLOBAL PLACEMENT HOOK
+# The top's scan stitching, then the read mux's last gates, locked by
+# read_mux.tcl for the global placements, are freed for sizing and detailed
+# placement.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 set freed 0
@@ -18,6 +18,6 @@ foreach iterm [$frontend getITerms] {
     }
 }
 if {$freed != 256} {
-    error "revb_global_place.tcl: $freed read mux gates freed, expected 256"
+    error "global_place.tcl: $freed read mux gates freed, expected 256"
 }
 puts "read mux: $freed gates freed"

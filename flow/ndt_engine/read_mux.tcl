@@ -1,28 +1,29 @@
-# READ MUX OF REVISION B (before the first global placement)
-# All 256 sbuf_rd_data pins of the front end lie on its north edge. In the
-# base, 218 of the gates that drive them were placed within 40 um of their
-# pin, between the front end and the northern SRAM pair, with the east
-# column beside the front end 43 um wide. In revision B that column is
-# 15 um wide, and its placement put 139 of the gates more than 40 um away,
-# some in the row strip under the southern SRAMs, 216 to 277 um from their
-# pin; its global route read setup -118 ps into these pins (run
-# engine-revb-first-route).
+# READ MUX (before the first global placement)
+# All 256 sbuf_rd_data pins of the front end lie on its north edge. In
+# revision B the east column beside the front end is 15 um wide, and its
+# placement put 139 of the gates that drive these pins more than 40 um
+# away, some in the row strip under the southern SRAMs, 216 to 277 um from
+# their pin; its global route read setup -118 ps into these pins (run
+# engine-revb-first-route). In the base, with a column 43 um wide, 38 of
+# the gates stood more than 40 um away; flat timing of the base then missed
+# setup into the front end behind such a gate, whose slow edge (129.6 ps)
+# makes the hold buffer inside the front end behind its pin take 130.6 ps,
+# which the front end's view does not show (runs engine-eco-margin,
+# engine-tree-tail-rebuild).
 #
 # Each gate is therefore set next to its pin, in the first four rows along
-# the front end's north edge (above the rows' 2 um halo), and locked for the global placements, which
-# then place the rest of the read mux against them. The global placement's
-# hook (revb_global_place.tcl) frees them again for sizing and detailed
-# placement. A placement region was tried first: the global placer counted
-# 2,107 um2 of fixed cells in the 163 um2 band and diverged (GPL-0305).
-source $::env(TOP_PLAN)
-if {$plan_revision ne "B"} {
-    error "revb_read_mux.tcl: the plan is of revision $plan_revision, not B"
-}
+# the front end's north edge (above the rows' 2 um halo), and locked for
+# the global placements, which then place the rest of the read mux against
+# them; revision B placed so passed flat timing at every corner (run
+# engine-revb-read-mux). The global placement's hook (global_place.tcl)
+# frees them again for sizing and detailed placement. A placement region
+# was tried first: the global placer counted 2,107 um2 of fixed cells in
+# the 163 um2 band and diverged (GPL-0305).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set frontend [$block findInst u_frontend]
 if {$frontend eq "NULL" || ![$frontend isFixed]} {
-    error "revb_read_mux.tcl: u_frontend is missing or not placed"
+    error "read_mux.tcl: u_frontend is missing or not placed"
 }
 set fe_box [$frontend getBBox]
 set x_lo [$fe_box xMin]
@@ -42,7 +43,7 @@ foreach row [$block getRows] {
 }
 set rows [lrange [lsort -integer -index 0 $rows] 0 3]
 if {[llength $rows] != 4 || [lindex $rows 0 0] - $y_edge > 3 * $dbu} {
-    error "revb_read_mux.tcl: no four full rows within 3 um of the front end's north edge"
+    error "read_mux.tcl: no four full rows within 3 um of the front end's north edge"
 }
 set taken {}
 foreach row $rows {
@@ -76,13 +77,13 @@ foreach iterm [$frontend getITerms] {
         }
     }
     if {$driver eq "NULL"} {
-        error "revb_read_mux.tcl: u_frontend/[[$iterm getMTerm] getName] has no driving cell"
+        error "read_mux.tcl: u_frontend/[[$iterm getMTerm] getName] has no driving cell"
     }
     set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
     lappend drivers [list $pin_x $driver]
 }
 if {[llength $drivers] != 256} {
-    error "revb_read_mux.tcl: [llength $drivers] sbuf_rd_data pins on u_frontend, expected 256"
+    error "read_mux.tcl: [llength $drivers] sbuf_rd_data pins on u_frontend, expected 256"
 }
 
 # Each gate goes to the row that can take it nearest its pin.
@@ -115,7 +116,7 @@ foreach entry [lsort -integer -index 0 $drivers] {
         }
     }
     if {$best eq ""} {
-        error "revb_read_mux.tcl: no room for [$inst getName] on the front end's north edge"
+        error "read_mux.tcl: no room for [$inst getName] on the front end's north edge"
     }
     lassign $best cost r x
     lassign [lindex $rows $r] y0 y1 orient
