@@ -90,7 +90,20 @@ so that tree's late end stays after the mean of all registers.
 Outcome: slew is closed (``ndt_engine_revb:electrical`` removed); the
 slack and clocks rows of revision B carry these figures. The ECO's sessions
 now read their constraints again once the extraction is read
-(``flow/ndt_engine/eco_read_spef.tcl``); on a copy of this run's routed
-database the ECO then read hold -6.1 ps before its repair instead of
--26.8 ps. Next: the gated trees' tail bound taken against the mean of all
-registers.
+(``flow/ndt_engine/eco_read_spef.tcl``), and they remove a group clock
+buffer whose registers all sit more than 35 ps after the mean, not only a
+buffer of one register. On a copy of this run's routed database, the ECO
+session with both changes (repair only, not routed)::
+
+    eco before: setup -44.9 ps, hold -6.1 ps, setup tns -364.4 ps, slew 27, capacitance 0
+    eco: clkgroup_42 drives 5 registers, each at least 53.8 ps after the mean
+    eco: clkgroup_43 drives 3 registers, each at least 52.8 ps after the mean
+    eco: clkgroup_44 drives 1 registers, each at least 52.2 ps after the mean
+    eco: clkgroup_46 drives 1 registers, each at least 68.4 ps after the mean
+    eco repaired: setup 25.9 ps, hold 10.0 ps, setup tns 0.0 ps, slew 0, capacitance 0
+    eco: 605 cells new, resized or moved, 33316 nets to route again
+
+against hold -26.8 ps before the repair, +20.8 ps after it and 1,397
+changed cells in this run. The two group buffers are the ones in front of
+the eight port registers over the bound. Neither change has been routed or
+signed off yet.

@@ -185,16 +185,19 @@ proc odb::dbWire_destroy { wire } {
   }
 }
 
-# Late single registers. The tree script's long-net split can give a group
-# buffer to one register alone, which then sees one stage more than its
-# neighbours: on revision B, u_vox_buffer/head_data[255] sat 62.2 ps after
-# the port registers' mean at SS behind such a buffer (clkgroup_46, 0.5 fF
-# of load; run engine-revb-read-mux). A group buffer whose only load is a
-# register clock pin more than late_register_bound after the mean of the
-# core clock's registers, at the slow corner of this extraction, is
-# removed too, so that the register hangs on the group's driver.
+# Late register groups. The tree script's long-net split gives each group
+# of registers a buffer of its own, one stage more than the registers on
+# the net that it splits. Where every register behind such a buffer ends
+# more than late_register_bound after the mean of the core clock's
+# registers, at the slow corner of this extraction, the buffer is removed,
+# so that its registers hang on its driver one stage earlier. On revision B
+# one register sat 62.2 ps after the mean behind a buffer of its own
+# (clkgroup_46, 0.5 fF of load; run engine-revb-read-mux), and after the
+# tree's tail bound the only port registers still over the bound were the
+# eight behind one group buffer of the vox buffer's gated tree, at 51.0 to
+# 52.2 ps (run engine-revb-tree-tail-rebuild).
 set late_register_bound 35.0
-proc late_single_buffers { block } {
+proc late_group_buffers { block } {
   sta::worst_slack_cmd max
   set mean [mean_clock_arrival core_clk slow]
   set found {}
@@ -203,22 +206,29 @@ proc late_single_buffers { block } {
       continue
     }
     set loads [net_input_iterms [clock_buffer_output $inst]]
-    if { [llength $loads] != 1 } {
+    if { [llength $loads] == 0 } {
       continue
     }
-    set load [lindex $loads 0]
-    if { ![[[$load getInst] getMaster] isSequential] } {
-      continue
+    set earliest {}
+    foreach load $loads {
+      if { ![[[$load getInst] getMaster] isSequential] } {
+        set earliest {}
+        break
+      }
+      set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if { ![dict exists $arrivals core_clk slow] } {
+        set earliest {}
+        break
+      }
+      set late [expr { [dict get $arrivals core_clk slow] * 1e12 - $mean }]
+      if { $earliest eq {} || $late < $earliest } {
+        set earliest $late
+      }
     }
-    set pin [sta::get_port_pin_error pin [[$load getInst] getName]/[[$load getMTerm] getName]]
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if { ![dict exists $arrivals core_clk slow] } {
-      continue
-    }
-    set late [expr { [dict get $arrivals core_clk slow] * 1e12 - $mean }]
-    if { $late > $::late_register_bound } {
-      puts [format "eco: %s drives only %s, %.1f ps after the mean" [$inst getName] \
-        [[$load getInst] getName] $late]
+    if { $earliest ne {} && $earliest > $::late_register_bound } {
+      puts [format "eco: %s drives %d registers, each at least %.1f ps after the mean" \
+        [$inst getName] [llength $loads] $earliest]
       lappend found [$inst getName]
     }
   }
@@ -229,7 +239,7 @@ rename repair_design eco_repair_design
 proc repair_design { args } {
   set ::eco_connections [net_connections [ord::get_db_block]]
   set names [redundant_clock_buffers [ord::get_db_block]]
-  lappend names {*}[late_single_buffers [ord::get_db_block]]
+  lappend names {*}[late_group_buffers [ord::get_db_block]]
   puts "eco: [llength $names] redundant clock buffers: $names"
   # One call for each buffer: with two instances in one call,
   # remove_buffers found neither and went on to remove buffers of its own

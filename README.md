@@ -74,7 +74,7 @@ Open:
 
 - The whole sign-off of the base top on the database of run engine-tree-tail-rebuild has not run; DRC, LVS, IR and the other items passed on engine-closure-pass, whose clock tree and ECO differ.
 - Flat timing of the base misses setup by 3.0 ps at SS on 3 endpoints (engine-tree-tail-rebuild; -11.2 ps on 35 in engine-eco-margin): the worst path runs from the scan buffer's select register to a read-mux gate placed far from its front-end pin, whose slow edge (129.6 ps) makes the hold buffer inside the front end behind the pin take 130.6 ps, which the front end's view does not show. Revision B, with its read mux set by the pins, passed flat timing at every corner (engine-revb-read-mux), so the base's flow now takes the same placement (`flow/ndt_engine/read_mux.tcl`, tried on the base's floorplan: 256 gates within 0.12 um of their pins); the base has not been built with it. Flat hold and the shift mode pass.
-- Revision B (run engine-revb-tree-tail-rebuild): setup -7.6 ps at SS on one input path (`map_first` to `u_map_buffer/in_ready`, a register 62 ps before the mean behind eight hold buffers on the input), because the ECO session read its constraints, and so picked the port delays' reference register, before it read the extraction (26.8 ps off; the ECO now reads them again after it); 8 port registers over the clock bound (worst 52.2 ps, the vox buffer's gated tree and the result path). Its frozen table passes with the 3,166 restitched scan links listed by `make revb-frozen`. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
+- Revision B (run engine-revb-tree-tail-rebuild): setup -7.6 ps at SS on one input path (`map_first` to `u_map_buffer/in_ready`, a register 62 ps before the mean behind eight hold buffers on the input), because the ECO session read its constraints, and so picked the port delays' reference register, before it read the extraction (26.8 ps off; the ECO now reads them again after it); 8 port registers over the clock bound (worst 52.2 ps, all behind two group buffers of the vox buffer's gated tree, which the ECO now removes; tried on a copy up to the repair, not routed). Its frozen table passes with the 3,166 restitched scan links listed by `make revb-frozen`. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
 - No single `make signoff` has yet run from a clean checkout, and release 1.0 is not tagged.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
