@@ -108,5 +108,6 @@ own-checks-self-test:
 	$(PYTHON) tests/check_ir_split_bad_input.py
 	$(ODB_PYTHON) tests/check_floorplan_bad_input.py
 	$(ODB_PYTHON) tests/check_revision_b_bad_input.py
+	$(PYTHON) tests/revision_cost_bad_input.py
 	$(PYTHON) tests/proofs/run_stage_onehot.py --self-test
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pin-repair-self-test

@@ -74,7 +74,7 @@ signoff-revb: signoff-build-ndt_engine_revb
 # The revision check compares both final layouts, and the partition files
 # with the hashes that the base's sign-off runs and that of revision B
 # recorded, so it runs after them.
-.PHONY: revision-b floorplan-final-ndt_engine_revb revision-b-self-test
+.PHONY: revision-b revision-b-cost floorplan-final-ndt_engine_revb revision-b-self-test revision-b-cost-self-test
 
 revision-b:
 	$(ODB_PYTHON) scripts/check_revision_b.py --base $(REVB_BASE)/6_final.odb --revision-b $(REVB_BUILD)/6_final.odb \
@@ -82,11 +82,23 @@ revision-b:
 		--record build/signoff/ndt_engine/report.json --record build/signoff/ndt_lane/report.json \
 		--record build/signoff/ndt_frontend/report.json --revision-b-record build/signoff/ndt_engine_revb/report.json
 
+# The strip's cost for the run records, as a table of both revisions'
+# figures. It gives no verdict, so it is not one of the own checks. Revision
+# B's flat timing is run by hand into its own folder beside the base's.
+revision-b-cost:
+	$(PYTHON) scripts/revision_cost.py --base-report build/signoff/ndt_engine/report.json \
+		--revb-report build/signoff/ndt_engine_revb/report.json \
+		--base-flat $(CHECKS_OUT)/flat_timing --revb-flat $(CHECKS_OUT)/flat_timing_revb \
+		--base-build $(REVB_BASE) --revb-build $(REVB_BUILD) --out build/signoff/revision_b_cost.rst
+
 floorplan-final-ndt_engine_revb:
 	$(ODB_PYTHON) scripts/check_floorplan.py ndt_engine $(REVB_BUILD)/6_final.odb --final --revision B
 
 revision-b-self-test:
 	$(ODB_PYTHON) tests/check_revision_b_bad_input.py
+
+revision-b-cost-self-test:
+	$(PYTHON) tests/revision_cost_bad_input.py
 
 OWN_CHECKS += revision-b floorplan-final-ndt_engine_revb
 

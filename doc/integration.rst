@@ -7,19 +7,27 @@ as planned. Revision B gives a strip on the east side of the die to the
 voxelizer and is otherwise the base. This note gives what chip integration
 needs to place, power and time the block in either revision.
 
-Figures of the base come from run engine-base-second-pass, the latest
-routed top, unless another run is named. That top is not signed off, and
-``make signoff`` will place and route it again on the partitions' final
-views, so its figures will be replaced by that run's. Revision B has been
-taken through its floorplan only. Where a figure of revision B is not
-given, it has not been measured.
+Neither revision is signed off yet. The outline and bumps are the
+floorplan generator's output on the partitions' final abstracts, and the
+pins and scan chains were read from the final databases. The latest base
+top is that of run engine-tree-tail-rebuild and the latest revision B that
+of run engine-revb-tree-tail-rebuild. Both were rebuilt from their clock
+tree and read by a sign-off run of the clock, electrical and slack checks
+alone, which gives the clock arrivals below. The base met all three in that
+run. Revision B misses setup on one input path and the port-register clock
+bound on eight registers (see `What changes in revision B`_). The last
+whole sign-off of the base is that of run engine-closure-pass, whose clock
+tree and ECO differ, and the drop and power figures come from it. A figure
+marked "not measured" has not been made by any run. A top that is built
+again replaces these figures with its own.
 
 Hand-off
 --------
 
 ``make handoff`` writes each revision's views from its final database, the
 base's into ``build/handoff/base`` and revision B's into
-``build/handoff/revb``.
+``build/handoff/revb``. It has not been run on either revision yet, so none
+of the files below has been written or checked.
 
 .. list-table::
    :header-rows: 1
@@ -43,14 +51,17 @@ base's into ``build/handoff/base`` and revision B's into
    * - ``ndt_engine_func.sdc``, ``ndt_engine_shift.sdc``
      - constraints of each mode, written by the timer on the layout
 
-The partitions and their netlists are the same in both revisions. The
-views of revision B have not been written yet.
+The partitions and their netlists are the same in both revisions.
 
 Outline and keep-out
 --------------------
 
 The die is a rectangle with its origin at the lower left corner. The core
-lies 1.08 um inside it on every side.
+lies 1.08 um inside it on every side. The figures below are the floorplan
+generator's output on the final abstracts of the lane (run
+lane-closure-eco) and the front end (run frontend-closure-pass), and the
+final databases of runs engine-tree-tail-rebuild and
+engine-revb-tree-tail-rebuild have the same dies.
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +70,11 @@ lies 1.08 um inside it on every side.
      - base
      - revision B
    * - die (um)
-     - 463.050 x 375.840
-     - 435.240 x 375.840
+     - 463.212 x 375.840
+     - 435.402 x 375.840
    * - area (um2)
-     - 174,033
-     - 163,581
+     - 174,094
+     - 163,642
    * - aspect ratio
      - 1.232
      - 1.158
@@ -84,50 +95,61 @@ mesh over the whole die, so the chip can route no signal across it.
 Pins
 ----
 
-Every signal pin is a rectangle on the die edge. Pins on the east and west
-edges are on M4 and pins on the north and south edges are on M5, each on
-its layer's track. A group's pins are spread evenly over its range in name
-order, buses by bit.
+Every signal pin is a rectangle on the die edge, 0.024 um wide and
+0.084 um deep. Pins on the east and west edges are on M4 and pins on the
+north and south edges are on M5, each on its layer's track. A group's pins
+are spread evenly over its range in name order, buses by bit. The ranges
+below run from the centre of a group's first pin to that of its last. We
+read them from the final databases of runs engine-tree-tail-rebuild and
+engine-revb-tree-tail-rebuild, and the floorplan databases of both
+revisions place every pin in the same spot.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
+     - pins
      - layer
      - range (um)
    * - east
-     - ``vox_*`` (260)
+     - ``vox_*``
+     - 260
      - M4
-     - y = 10.800 to 328.860
+     - y = 11.388 to 328.236
    * - west
      - ``scan_*``
+     - 51
      - M4
-     - y = 150.310 to 189.350
+     - y = 151.212 to 188.412
    * - north
      - ``res_*``
+     - 68
      - M5
-     - x = 126.644 to 206.644
+     - x = 127.500 to 206.316
    * - south
      - ``map_*``
+     - 260
      - M5
-     - x = 5.080 to 328.208
+     - x = 5.676 to 328.092
    * - south
-     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``fabric_clk``,
-       ``fabric_rst_n``
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``,
+       ``test_mode``
+     - 5
      - M5
-     - x = 334.208 to 342.088
+     - x = 335.532 to 341.820
    * - south
      - ``ahb_*``
+     - 87
      - M5
-     - x = 346.088 to 432.160
+     - x = 347.100 to 431.820
 
-The north, south and west pins lie west of the strip of revision B, so they
-have the same positions in both revisions. The east pins have the same
-heights and order in both, on the east edge of each die (x = 463.050 um in
-the base and 435.240 um in revision B). The exact shapes are in the
-abstract. The ``vox_`` stream should come from the voxelizer along the east
-edge, because its 380 ps budget leaves no room for a crossing of the die.
+The north, south and west pins lie west of the strip of revision B, and
+they have the same positions in both revisions. The east pins have the same
+heights and order in both, on the east edge of each die (x = 463.212 um in
+the base and 435.402 um in revision B). The ``vox_`` stream should come
+from the voxelizer along the east edge, because its 380 ps budget leaves no
+room for a crossing of the die.
 
 Power
 -----
@@ -169,17 +191,23 @@ a pad (``signoff/ndt_engine.bumps.toml`` and
    * - feed points ``VDD``, ``VSS``
      - 594, 594
      - 594, 540
-   * - static drop in the top grid (engine-base-second-pass)
-     - 0.78% on each rail (5.46 and 5.49 mV)
+   * - static drop in the top grid, worst node (engine-closure-pass)
+     - 0.44% on ``VDD`` (3.11 mV), 0.49% on ``VSS`` (3.43 mV)
      - not measured
-   * - power in the sign-off workload (engine-base-second-pass)
-     - 370 mW (estimate, since the SRAMs are counted at the
+   * - drop at a lane's cells, top grid and lane grid together
+       (engine-closure-pass, ``make ir-split``)
+     - 0.78% at most
+     - not measured
+   * - power in the sign-off workload at TT (engine-closure-pass)
+     - 381.6 mW (estimate, since the SRAMs are counted at the
        specification's full-rate figures)
      - not measured
 
-The 2.5% static-drop limit is shared out as 1.0% inside a partition and
-1.5% in the top grid, so the chip's grid and bumps must keep the drop to
-the block's M9 straps below what is left of the chip's own budget.
+The drop and power have not been measured on the base of run
+engine-tree-tail-rebuild. The 2.5% static-drop limit is shared out as
+1.0% inside a partition and 1.5% in the top grid, so the chip's grid and
+bumps must keep the drop to the block's M9 straps below what is left of the
+chip's own budget.
 
 Clocks and constraints
 ----------------------
@@ -244,32 +272,49 @@ view is typical).
      - 3 ns
 
 The clock's mean arrival at the port registers, which these budgets count
-from, was measured in the sign-off run of engine-base-second-pass.
+from, was measured by the check-only sign-off runs of
+engine-tree-tail-rebuild (base) and engine-revb-tree-tail-rebuild
+(revision B).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - SS
-     - TT
-     - FF
+     - revision
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - ``core_clk``
-     - 448 ps
-     - 352 ps
-     - 299 ps
+     - base
+     - 556.0
+     - 427.1
+     - 354.7
+   * - ``core_clk``
+     - revision B
+     - 563.0
+     - 435.7
+     - 363.5
    * - ``fabric_clk``
-     - 176 ps
-     - 132 ps
-     - 109 ps
+     - base
+     - 187.8
+     - 138.5
+     - 111.1
+   * - ``fabric_clk``
+     - revision B
+     - 188.5
+     - 139.7
+     - 112.7
 
-Note that the port registers of ``core_clk`` spread up to 71.9 ps from
-that mean at SS, against 47.1 ps allowed, which is still open. The arcs of
-the Liberty models count from the clock pin, so they include this
-insertion delay. The chip's tree should therefore reach the block's
-``core_clk`` pin about 448 ps (at SS) before it reaches the chip's
-registers that exchange data with the block, or the chip's timing must
-take the difference from the models. For revision B the arrival has not
-been measured.
+In the base, every port register of ``core_clk`` lies within 37.8 ps of
+that mean at SS, against 47.05 ps allowed. In revision B, 8 of the 1,097
+lie further from it, up to 52.2 ps, which is still open. The port
+registers of ``fabric_clk`` lie within 28.1 ps (base) and 31.9 ps
+(revision B) of their mean, against 125 ps allowed. The arcs of the
+Liberty models count from the clock pin, so they include this insertion
+delay. The chip's tree should therefore reach the block's ``core_clk`` pin
+about 556 ps (base) or 563 ps (revision B) at SS before it reaches the
+chip's registers that exchange data with the block, or the chip's timing
+must take the difference from the models.
 
 The mode SDCs are for timing the block from its netlist and parasitics.
 They take each budget from a register of the block whose clock arrival is
@@ -326,37 +371,42 @@ bypasses the reset synchronizers.
    * - 0 to 3
      - ``u_lane0``
      - ``core_clk``
-     - 1,657
+     - 1,693
    * - 4 to 7
      - ``u_lane1``
      - ``core_clk``
-     - 1,657
+     - 1,693
    * - 8 to 11
      - ``u_lane2``
      - ``core_clk``
-     - 1,657
+     - 1,693
    * - 12 to 15
      - ``u_lane3``
      - ``core_clk``
-     - 1,657
+     - 1,693
    * - 16 to 19
      - ``u_frontend``
      - ``core_clk``
-     - 800
+     - 800, 800, 800, 801
    * - 20 to 23
      - top
      - ``core_clk``
-     - 725, 726, 725, 726
+     - 726, 727, 726, 727
    * - 24
      - top
      - ``fabric_clk``
      - 499
 
-The lane and front-end chains are those of runs lane-base-full-pass and
-frontend-frozen-full-pass, and the top's chains are from run
-engine-base-second-pass. The top's chains are stitched by placement, so
-their order and lengths in revision B will differ from the base. Their
-total is the same, 3,401 flops.
+The lane's chains are those of run lane-closure-eco and the front end's
+those of run frontend-closure-pass. The top's chains were traced in the
+final databases of runs engine-tree-tail-rebuild and
+engine-revb-tree-tail-rebuild, and they have the same lengths in both
+revisions (3,405 flops in all). The top's chains are stitched by placement,
+so the order of their flops differs in revision B, where 3,166 scan links
+are fed from another source than in the base. The scan shift simulation
+passed through all 25 chains (33,694 flops) on the base of run
+engine-closure-pass. It has not been run on either tree-tail rebuild or on
+any revision B layout.
 
 What changes in revision B
 --------------------------
@@ -406,6 +456,49 @@ revisions (``scripts/check_revision_b.py``).
    * - ``channels``
      - plain channels of at most 12 um
 
-These rules have been checked on a floorplan of revision B only, not on a
-routed one. Its timing, drop, scan chains and the slack that the strip
-costs have not been measured.
+``make revision-b`` has not been run yet. It reads the record of revision
+B's whole sign-off, and that sign-off has not run. Revision B's own
+floorplan check (``make floorplan-final-ndt_engine_revb``) passed all
+11 items (pins on their sides, the keep-out, aspect 1.158, channels of at
+most 11.90 um, a scan-buffer pair channel of 23.17 um) on the final
+database of run engine-revb-read-mux. Run engine-revb-tree-tail-rebuild was
+built again from the clock tree on that placement, so it has the same
+floorplan, but the check has not been run on it. The frozen check of
+revision B's sign-off passes on run engine-revb-tree-tail-rebuild with the
+3,166 restitched scan links listed.
+
+The two latest layouts compare as follows. Both were built the same way
+from their clock tree, and the setup and hold figures are those of the
+check-only sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (engine-tree-tail-rebuild)
+     - revision B (engine-revb-tree-tail-rebuild)
+   * - east column, from x = 344.628 um to the east edge (um)
+     - 118.584
+     - 90.774
+   * - scan-buffer pair channel (um)
+     - 23.166
+     - 23.166
+   * - setup at SS
+     - +12.9 ps
+     - -7.6 ps on 2 endpoints, the worst from ``map_first``
+   * - hold at FF
+     - +7.5 ps
+     - +3.7 ps
+   * - ``core_clk`` port registers from their mean at SS
+     - 37.8 ps at most, none of 1,099 over 47.05 ps
+     - 52.2 ps at most, 8 of 1,097 over
+
+Revision B's setup miss is not the strip's cost alone. The ECO chose the
+reference register of the port budgets before it read the extraction, and
+its hold repair then put buffers on the ``map_`` inputs. The ECO now reads
+its constraints again after the extraction and removes the group clock
+buffers behind the eight late port registers, but neither revision has been
+routed with these changes. DRC, LVS, static drop, power, equivalence, flat
+timing and the scan shift simulation have not been run on
+engine-revb-tree-tail-rebuild, and revision B's hand-off views have not
+been written.

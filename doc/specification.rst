@@ -1242,11 +1242,12 @@ three sites to spare in case the strip grows. The
 generator stops when the base width then exceeds 1.2:1 plus 3.5%. The core
 lies 1.08 um inside the die.
 
-With the planned outlines (lanes 148 x 128 um) this gives 433.782 x
-352.080 um. The lanes came out 16% larger in area than planned, so the die
-grew. The figures below follow from the lane's abstract after global
-placement (158.652 x 137.970 um) and the front end's abstract after its
-clock tree (74.196 x 98.280 um).
+With the planned outlines (lanes 148 x 128 um, front end 70 x 70 um) this
+gives 433.998 x 352.080 um. The final lane came out 17% larger in area than
+planned, so the die grew. The figures below are the generator's output on
+the partitions' final abstracts, the lane's of run lane-closure-eco
+(159.894 x 139.050 um) and the front end's of run frontend-closure-pass
+(75.492 x 100.440 um).
 
 .. list-table::
    :header-rows: 1
@@ -1255,20 +1256,20 @@ clock tree (74.196 x 98.280 um).
      - base
      - revision B
    * - die (um)
-     - 460.404 x 373.680
-     - 432.756 x 373.680
+     - 463.212 x 375.840
+     - 435.402 x 375.840
    * - aspect ratio
      - 1.232
      - 1.158
    * - keep-out (um)
-     - 46.710 square
-     - 46.710 square
+     - 46.980 square
+     - 46.980 square
    * - strip given up (um)
      -
-     - 27.648 (512 sites)
-   * - east column width (um)
-     - 118.260
-     - 90.612
+     - 27.810 (515 sites)
+   * - east column width, to the die edge (um)
+     - 118.584
+     - 90.774
 
 .. list-table::
    :header-rows: 1
@@ -1278,33 +1279,34 @@ clock tree (74.196 x 98.280 um).
      - lower left (um)
      - orientation
    * - ``u_lane2``, ``u_lane3``
-     - 158.652 x 137.970
-     - (1.080, 10.800), (171.612, 10.800)
+     - 159.894 x 139.050
+     - (1.080, 10.800), (172.854, 10.800)
      - R0
    * - ``u_lane0``, ``u_lane1``
-     - 158.652 x 137.970
-     - (1.080, 189.000), (171.612, 189.000)
+     - 159.894 x 139.050
+     - (1.080, 189.810), (172.854, 189.810)
      - MX
    * - ``u_frontend``
-     - 74.196 x 98.280
-     - (342.144, 119.610)
+     - 75.492 x 100.440
+     - (344.628, 119.610)
      - R0
    * - scan buffer, south pair
      - 33.25 x 84
-     - (342.144, 10.800), (398.398, 10.800)
+     - (344.628, 10.800), (401.044, 10.800)
      - MY, R0
    * - scan buffer, north pair
      - 33.25 x 84
-     - (342.144, 242.730), (398.398, 242.730)
+     - (344.628, 244.620), (401.044, 244.620)
      - MY, R0
 
-Both lane rows face the corridor with their pin edge, so the north row is
-mirrored. The regions of the top are:
+The instances have the same places in both revisions. Both lane rows face
+the corridor with their pin edge, so the north row is mirrored. The regions
+of the top are:
 
 * The keep-out at the northwest corner. It holds a placement blockage and
   routing obstructions on M1 to M7, and rows start east of it, so only the
   M8 and M9 supply straps cross it.
-* The corridor, from y = 148.77 to 189.00 um (40.23 um) and from the west
+* The corridor, from y = 149.85 to 189.81 um (39.96 um) and from the west
   core edge to the east column. A placement region in it holds the corridor
   register with the refill mux (``u_pair_corridor``) and the first stage of
   the reduction (the registered lane sums of ``u_result_path``). The region
@@ -1313,10 +1315,10 @@ mirrored. The regions of the top are:
   these units join no group.
 * The north strip, as tall as the keep-out, east of it. It holds the rest
   of the result path and the ``res_`` registers.
-* The east column, east of x = 342.144 um. It holds the front end at the
+* The east column, east of x = 344.628 um. It holds the front end at the
   corridor mouth, centred on the corridor, and the two scan-buffer pairs
   above and below it. Each pair is a mirrored macro and a plain one whose
-  pins face a shared channel (23.004 um, at least 14 um), where the write
+  pins face a shared channel (23.166 um, at least 14 um), where the write
   data and the read mux of that pair sit. The pairs and the front end lie
   within the core of revision B.
 * The strip that revision B gives up. It holds no partition and no macro,
@@ -1327,8 +1329,9 @@ mirrored. The regions of the top are:
 
 The plain channels, between the lane columns and between the lanes and the
 east column, are planned at 11.88 um. The macro placer moves each partition
-onto the routing tracks by up to 0.036 um, and the channels stay at most
-12 um.
+and macro onto the routing tracks by up to 0.090 um, so the channels come
+out at 11.75 to 11.90 um in the floorplan databases of both revisions and
+stay at most 12 um.
 
 Corridor height
 ~~~~~~~~~~~~~~~
@@ -1346,7 +1349,7 @@ the rest by 25%, which leaves 25.68 usable tracks a micron, so the trunk
 needs 29.72 um. The trunk may fill three quarters of the corridor, which
 leaves the rest for the register stage, the clock and the turns into the
 lane pins on both edges, so the corridor is planned at 39.63 um and gets
-40.23 um once the lane rows are on the row grid. The generator stops when
+39.96 um once the lane rows are on the row grid. The generator stops when
 the corridor is lower than the trunk.
 
 Pins
@@ -1366,23 +1369,23 @@ on the new east edge.
      - range (um)
    * - east
      - ``vox_*``
-     - y = 10.80 to 326.97
+     - y = 10.80 to 328.86
    * - west
      - ``scan_*``
-     - y = 149.77 to 188.00 (the corridor)
+     - y = 150.85 to 188.81 (the corridor)
    * - north
      - ``res_*``
-     - x = 125.67 to 205.67 (above the channel between the lane columns)
+     - x = 126.91 to 206.91 (above the channel between the lane columns)
    * - south
      - ``map_*``
-     - x = 5.08 to 326.26
+     - x = 5.08 to 328.75
    * - south
-     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``fabric_clk``,
-       ``fabric_rst_n``
-     - x = 332.26 to 340.14
+     - ``core_clk``, ``core_rst_n``, ``fabric_clk``, ``fabric_rst_n``,
+       ``test_mode``
+     - x = 334.75 to 342.63
    * - south
      - ``ahb_*``
-     - x = 344.14 to 429.68
+     - x = 346.63 to 432.32
 
 Power
 ~~~~~
@@ -1404,10 +1407,13 @@ it does in silicon. The partition's metal is not changed.
 
 The block is fed from a bump array with a pitch of 40 um for each rail:
 VDD bumps at (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j)
-um, 198 in the base layout. Each bump is modelled as feed points on the M9
-straps of its rail under a 16 um pad, two on each strap, 594 for each
-rail. The generator writes them to ``signoff/ndt_engine.bumps.toml``, and
-the flow stops when a feed point misses a strap of its rail.
+um, 198 in the base layout and 189 in revision B, whose die ends before the
+VSS column at x = 440 um. Each bump is modelled as feed points on the M9
+straps of its rail under a 16 um pad, two on each strap, 594 for each rail
+in the base and 594 (VDD) and 540 (VSS) in revision B. The generator writes
+them to ``signoff/ndt_engine.bumps.toml`` and
+``signoff/ndt_engine_revb.bumps.toml``, and the flow stops when a feed
+point misses a strap of its rail.
 
 Port and crossing timing
 ------------------------
