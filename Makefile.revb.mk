@@ -5,7 +5,7 @@
 # the base read. The partitions and their views are never built from here.
 REVB_BUILD ?= build/ndt_engine_revb
 REVB_BASE ?= build/ndt_engine
-REVB_CORES ?= $(TOP_CORES)
+REVB_CORES ?= 6
 REVB_PARTITIONS = ndt_lane ndt_frontend
 REVB_VIEWS = $(REVB_BASE)/views
 REVB_STAGES = plan synth floorplan place-gp place cts grt detail-route route final

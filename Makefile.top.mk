@@ -1,4 +1,5 @@
-TOP_CORES ?= 4
+# The router's result depends on its thread count, so each revision keeps its own
+TOP_CORES ?= 8
 TOP_BUILD ?= build/ndt_engine
 TOP_REVISION ?= A
 PYTHON ?= python3
