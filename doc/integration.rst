@@ -7,19 +7,27 @@ as planned. Revision B gives a strip on the east side of the die to the
 voxelizer and is otherwise the base. This note gives what chip integration
 needs to place, power and time the block in either revision.
 
-Neither revision is signed off yet. The outline and bumps are the
-floorplan generator's output on the partitions' final abstracts, and the
-pins and scan chains were read from the final databases. The latest base
-top is that of run engine-tree-tail-rebuild and the latest revision B that
-of run engine-revb-tree-tail-rebuild. Both were rebuilt from their clock
-tree and read by a sign-off run of the clock, electrical and slack checks
-alone, which gives the clock arrivals below. The base met all three in that
-run. Revision B misses setup on one input path and the port-register clock
-bound on eight registers (see `What changes in revision B`_). The last
-whole sign-off of the base is that of run engine-closure-pass, whose clock
-tree and ECO differ, and the drop and power figures come from it. A figure
-marked "not measured" has not been made by any run. A top that is built
-again replaces these figures with its own.
+The base is signed off. Its latest top is that of run
+engine-read-mux-rebuild, built again from placement, and its whole
+sign-off run passes (SIGNOFF PASS ndt_engine), which gives the base's
+clock arrivals, drop and power below. The project's own checks pass on the
+same layout: the partitions' clock skew, the SLVT share (10.2% of the top's
+cells), the drop split between the grids, the final floorplan (12 of 12
+items) and the scan shift simulation. Flat timing of the whole netlist still misses setup by 1.0 ps at SS
+on one input path, from ``map_first`` into ``u_map_buffer/in_ready``, which
+sign-off times at +24.0 ps. The two differ because, on the whole netlist,
+the lanes' registers join the mean that the input delays count from.
+
+Revision B is not signed off. Its latest top is that of run
+engine-revb-tree-tail-rebuild, built again from its clock tree and read by
+a sign-off run of the clock, electrical and slack checks alone. It misses
+setup on one input path and the port-register clock bound on eight
+registers (see `What changes in revision B`_), and it is being built again.
+
+The outline and bumps are the floorplan generator's output on the
+partitions' final abstracts, and the pins and scan chains were read from
+the final databases. A figure marked "not measured" has not been made by
+any run. A top that is built again replaces these figures with its own.
 
 Hand-off
 --------
@@ -60,7 +68,7 @@ The die is a rectangle with its origin at the lower left corner. The core
 lies 1.08 um inside it on every side. The figures below are the floorplan
 generator's output on the final abstracts of the lane (run
 lane-closure-eco) and the front end (run frontend-closure-pass), and the
-final databases of runs engine-tree-tail-rebuild and
+final databases of runs engine-read-mux-rebuild and
 engine-revb-tree-tail-rebuild have the same dies.
 
 .. list-table::
@@ -100,7 +108,7 @@ Every signal pin is a rectangle on the die edge, 0.024 um wide and
 north and south edges are on M5, each on its layer's track. A group's pins
 are spread evenly over its range in name order, buses by bit. The ranges
 below run from the centre of a group's first pin to that of its last. We
-read them from the final databases of runs engine-tree-tail-rebuild and
+read them from the final databases of runs engine-read-mux-rebuild and
 engine-revb-tree-tail-rebuild, and the floorplan databases of both
 revisions place every pin in the same spot.
 
@@ -191,23 +199,21 @@ a pad (``signoff/ndt_engine.bumps.toml`` and
    * - feed points ``VDD``, ``VSS``
      - 594, 594
      - 594, 540
-   * - static drop in the top grid, worst node (engine-closure-pass)
-     - 0.44% on ``VDD`` (3.11 mV), 0.49% on ``VSS`` (3.43 mV)
+   * - static drop in the top grid, worst node (engine-read-mux-rebuild)
+     - 0.44% on ``VDD`` (3.05 mV), 0.52% on ``VSS`` (3.65 mV)
      - not measured
    * - drop at a lane's cells, top grid and lane grid together
-       (engine-closure-pass, ``make ir-split``)
-     - 0.78% at most
+       (engine-read-mux-rebuild, ``make ir-split``)
+     - 0.776% at most (``VDD`` at ``u_lane0``)
      - not measured
-   * - power in the sign-off workload at TT (engine-closure-pass)
-     - 381.6 mW (estimate, since the SRAMs are counted at the
+   * - power in the sign-off workload at TT (engine-read-mux-rebuild)
+     - 382.2 mW (estimate, since the SRAMs are counted at the
        specification's full-rate figures)
      - not measured
 
-The drop and power have not been measured on the base of run
-engine-tree-tail-rebuild. The 2.5% static-drop limit is shared out as
-1.0% inside a partition and 1.5% in the top grid, so the chip's grid and
-bumps must keep the drop to the block's M9 straps below what is left of the
-chip's own budget.
+The 2.5% static-drop limit is shared out as 1.0% inside a partition and
+1.5% in the top grid, so the chip's grid and bumps must keep the drop to
+the block's M9 straps below what is left of the chip's own budget.
 
 Clocks and constraints
 ----------------------
@@ -272,8 +278,8 @@ view is typical).
      - 3 ns
 
 The clock's mean arrival at the port registers, which these budgets count
-from, was measured by the check-only sign-off runs of
-engine-tree-tail-rebuild (base) and engine-revb-tree-tail-rebuild
+from, was measured by the whole sign-off run of engine-read-mux-rebuild
+(base) and the check-only sign-off run of engine-revb-tree-tail-rebuild
 (revision B).
 
 .. list-table::
@@ -286,9 +292,9 @@ engine-tree-tail-rebuild (base) and engine-revb-tree-tail-rebuild
      - FF (ps)
    * - ``core_clk``
      - base
-     - 556.0
-     - 427.1
-     - 354.7
+     - 539.2
+     - 415.1
+     - 344.8
    * - ``core_clk``
      - revision B
      - 563.0
@@ -296,23 +302,23 @@ engine-tree-tail-rebuild (base) and engine-revb-tree-tail-rebuild
      - 363.5
    * - ``fabric_clk``
      - base
-     - 187.8
-     - 138.5
-     - 111.1
+     - 194.1
+     - 144.1
+     - 116.4
    * - ``fabric_clk``
      - revision B
      - 188.5
      - 139.7
      - 112.7
 
-In the base, every port register of ``core_clk`` lies within 37.8 ps of
+In the base, every port register of ``core_clk`` lies within 33.5 ps of
 that mean at SS, against 47.05 ps allowed. In revision B, 8 of the 1,097
 lie further from it, up to 52.2 ps, which is still open. The port
-registers of ``fabric_clk`` lie within 28.1 ps (base) and 31.9 ps
+registers of ``fabric_clk`` lie within 36.9 ps (base) and 31.9 ps
 (revision B) of their mean, against 125 ps allowed. The arcs of the
 Liberty models count from the clock pin, so they include this insertion
 delay. The chip's tree should therefore reach the block's ``core_clk`` pin
-about 556 ps (base) or 563 ps (revision B) at SS before it reaches the
+about 539 ps (base) or 563 ps (revision B) at SS before it reaches the
 chip's registers that exchange data with the block, or the chip's timing
 must take the difference from the models.
 
@@ -399,14 +405,16 @@ bypasses the reset synchronizers.
 
 The lane's chains are those of run lane-closure-eco and the front end's
 those of run frontend-closure-pass. The top's chains were traced in the
-final databases of runs engine-tree-tail-rebuild and
+final databases of runs engine-read-mux-rebuild and
 engine-revb-tree-tail-rebuild, and they have the same lengths in both
 revisions (3,405 flops in all). The top's chains are stitched by placement,
-so the order of their flops differs in revision B, where 3,166 scan links
-are fed from another source than in the base. The scan shift simulation
-passed through all 25 chains (33,694 flops) on the base of run
-engine-closure-pass. It has not been run on either tree-tail rebuild or on
-any revision B layout.
+so the order of their flops differs between layouts. In revision B,
+3,166 scan links are fed from another source than in the base of run
+engine-tree-tail-rebuild. They have not been counted against the base of
+run engine-read-mux-rebuild. The scan shift simulation passed through
+all 25 chains (33,694 flops, 3,642 shift cycles, no wrong bit) on the base
+of run engine-read-mux-rebuild. It has not been run on any revision B
+layout.
 
 What changes in revision B
 --------------------------
@@ -467,15 +475,16 @@ floorplan, but the check has not been run on it. The frozen check of
 revision B's sign-off passes on run engine-revb-tree-tail-rebuild with the
 3,166 restitched scan links listed.
 
-The two latest layouts compare as follows. Both were built the same way
-from their clock tree, and the setup and hold figures are those of the
-check-only sign-off runs.
+The two latest layouts compare as follows. The base was built again from
+placement and its figures are those of its whole sign-off run. Revision B
+was built again from its clock tree and its figures are those of a
+check-only sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (engine-tree-tail-rebuild)
+     - base (engine-read-mux-rebuild)
      - revision B (engine-revb-tree-tail-rebuild)
    * - east column, from x = 344.628 um to the east edge (um)
      - 118.584
@@ -484,21 +493,22 @@ check-only sign-off runs.
      - 23.166
      - 23.166
    * - setup at SS
-     - +12.9 ps
+     - +1.2 ps
      - -7.6 ps on 2 endpoints, the worst from ``map_first``
    * - hold at FF
-     - +7.5 ps
+     - +6.4 ps
      - +3.7 ps
    * - ``core_clk`` port registers from their mean at SS
-     - 37.8 ps at most, none of 1,099 over 47.05 ps
+     - 33.5 ps at most, none of 1,099 over 47.05 ps
      - 52.2 ps at most, 8 of 1,097 over
 
 Revision B's setup miss is not the strip's cost alone. The ECO chose the
 reference register of the port budgets before it read the extraction, and
 its hold repair then put buffers on the ``map_`` inputs. The ECO now reads
 its constraints again after the extraction and removes the group clock
-buffers behind the eight late port registers, but neither revision has been
-routed with these changes. DRC, LVS, static drop, power, equivalence, flat
-timing and the scan shift simulation have not been run on
-engine-revb-tree-tail-rebuild, and revision B's hand-off views have not
-been written.
+buffers behind the eight late port registers. The base of run
+engine-read-mux-rebuild was routed with these changes, and its ECO found
+no such buffer to remove. Revision B has not yet been routed with them.
+DRC, LVS, static drop, power, equivalence, flat timing and the scan shift
+simulation have not been run on engine-revb-tree-tail-rebuild, and
+revision B's hand-off views have not been written.

@@ -275,3 +275,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - 111,964 (flow, partitions included)
+   * - `engine-read-mux-rebuild <engine-read-mux-rebuild.rst>`_
+     - base from placement with the read mux set by the front end's pins and the ECO reading its constraints after the extraction, GDS, whole sign-off: SIGNOFF PASS; flat setup -1.0 ps on one input path
+     - +1.2
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 111,967 (flow, partitions included)

@@ -6,27 +6,27 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from the commit that records run engine-tree-tail-rebuild and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the top's run engine-closure-pass, built with this flow on the final partitions and signed off whole, its ECO runs engine-eco-slew-clock and engine-eco-margin, and the rebuilds from the clock tree of both revisions, engine-tree-tail-rebuild and engine-revb-tree-tail-rebuild, each read by a sign-off run of `clocks`, `electrical` and `slack` alone. Both partitions pass sign-off. The base top of run engine-tree-tail-rebuild, with the clock tree's tail bound and an ECO that keeps the clock nets' wires, meets setup (+12.9 ps at SS), hold (+7.5 ps at FF), the port-register clock bound (37.8 ps against 47.05) and the slew limits at sign-off; its whole sign-off has not run on it, and flat it misses setup by 3.0 ps on 3 endpoints, the worst into the front end behind a misplaced read-mux gate. Revision B, rebuilt the same way (run engine-revb-tree-tail-rebuild), meets the slew limits and hold, misses setup by 7.6 ps on one input path and the clock bound on 8 port registers (52.2 ps); its frozen table lists the 3,166 scan links that it stitches anew and passes; the rest of its sign-off has not run. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
+Figures come from the commit that records run engine-read-mux-rebuild and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the base top's run engine-read-mux-rebuild, built from placement with this flow on the final partitions and signed off whole, and revision B's run engine-revb-tree-tail-rebuild, read by a sign-off run of `clocks`, `electrical` and `slack` alone. Both partitions and the base top pass sign-off (SIGNOFF PASS at every level of the base): the top meets setup by +1.2 ps at SS and hold by +6.4 ps at FF, its port registers lie within 33.5 ps of their mean, and DRC, LVS, IR and every other check pass. Flat, the base misses setup by 1.0 ps on one input path, because the whole netlist takes its input delays from a lane register 25 ps later than the top's own reference. Revision B, last built before the ECO read its constraints after the extraction (run engine-revb-tree-tail-rebuild), misses setup by 7.6 ps on one input path and the clock bound on 8 port registers (52.2 ps); it is being built again with that ECO, and the rest of its sign-off has not run. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
-| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +11.6 ps, hold +7.1 ps at FF in engine-closure-pass, -9.3 ps after engine-eco-margin's new route of every net, and +12.9 ps, hold +7.5 ps in engine-tree-tail-rebuild; flat (`make flat-timing`) setup -3.0 ps at SS on 3 endpoints, hold +9.7 ps at SS and +10.3 ps at FF on engine-tree-tail-rebuild (-11.2 ps on 35 endpoints on engine-eco-margin) | frontend-closure-pass, lane-closure-eco, engine-closure-pass, engine-eco-margin, engine-tree-tail-rebuild | sign-off: setup -7.6 ps at SS on 2 endpoints (an input path), hold +3.7 ps (engine-revb-tree-tail-rebuild); +23.0 ps and +7.9 ps, flat +2.1 ps, in engine-revb-read-mux |
-| fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-closure-pass | not built |
-| modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800), of the lane (4 x 1,693) and of the top (25 chains, 33,694 flops) | frontend-closure-pass, lane-closure-eco, engine-closure-pass, `make scan-shift-LEVEL` | not built |
+| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +1.2 ps, hold +6.4 ps at FF in engine-read-mux-rebuild (+12.9 ps and +7.5 ps in engine-tree-tail-rebuild); flat (`make flat-timing`) setup -1.0 ps at SS on one input path, hold +27.5 ps at SS and +6.4 ps at FF on engine-read-mux-rebuild (-3.0 ps on 3 endpoints on engine-tree-tail-rebuild) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, engine-tree-tail-rebuild | sign-off: setup -7.6 ps at SS on 2 endpoints (an input path), hold +3.7 ps (engine-revb-tree-tail-rebuild); +23.0 ps and +7.9 ps, flat +2.1 ps, in engine-revb-read-mux |
+| fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-read-mux-rebuild | not built |
+| modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800), of the lane (4 x 1,693) and of the top (25 chains, 33,694 flops) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, `make scan-shift-LEVEL` | not built |
 | uncertainty 28 ps setup, 8 ps hold | in every SDC, checked by `sdc` in every run | `signoff run` (sdc) | the base's SDC |
-| port budgets: `vox_` 380 ps, `map_` 515 ps, `res_` 425 ps, `ahb_` 1.25 ns | port paths met at the top; top port registers within 47.05 ps of their mean at SS: 1 over in engine-closure-pass (60.1 ps), 2 over in engine-eco-margin (50.2 ps), none in engine-tree-tail-rebuild (worst 37.8 ps); partitions' port registers 10.1 ps (front end) and 31.2 ps (lane) | engine-closure-pass, engine-eco-margin, engine-tree-tail-rebuild, frontend-closure-pass, lane-closure-pass | one input path 7.6 ps short; 8 of 1,097 port registers more than 47.05 ps from their mean at SS, worst 52.2 ps, so `clocks` fails (engine-revb-tree-tail-rebuild; 24 over, 62.2 ps, in engine-revb-read-mux) |
+| port budgets: `vox_` 380 ps, `map_` 515 ps, `res_` 425 ps, `ahb_` 1.25 ns | port paths met at the top; top port registers within 47.05 ps of their mean at SS: 1 over in engine-closure-pass (60.1 ps), 2 over in engine-eco-margin (50.2 ps), none in engine-tree-tail-rebuild (worst 37.8 ps) and none in engine-read-mux-rebuild (worst 33.5 ps); partitions' port registers 10.1 ps (front end) and 31.2 ps (lane) | engine-closure-pass, engine-eco-margin, engine-tree-tail-rebuild, engine-read-mux-rebuild, frontend-closure-pass, lane-closure-pass | one input path 7.6 ps short; 8 of 1,097 port registers more than 47.05 ps from their mean at SS, worst 52.2 ps, so `clocks` fails (engine-revb-tree-tail-rebuild; 24 over, 62.2 ps, in engine-revb-read-mux) |
 | port sides: `vox_` east, `map_` and `ahb_` south, `res_` north, `scan_` west | held by the floorplan | `scripts/check_floorplan.py` (pins) | north, south and west pins at the base's places, east pins in order and height (checked on a floorplan) |
-| outline about 1.2:1, within 3.5% in both revisions, east strip of 6% | 463.2 x 375.8 um, 1.232:1 | engine-closure-pass | 435.4 x 375.8 um, 1.158:1 with a 27.8 um strip, three sites above the bound (engine-revb-read-mux, `make floorplan-final-ndt_engine_revb`) |
+| outline about 1.2:1, within 3.5% in both revisions, east strip of 6% | 463.2 x 375.8 um, 1.232:1 | engine-read-mux-rebuild | 435.4 x 375.8 um, 1.158:1 with a 27.8 um strip, three sites above the bound (engine-revb-read-mux, `make floorplan-final-ndt_engine_revb`) |
 | northwest keep-out of one eighth of the height, nothing below M8 | 47.0 um square | engine-base-full-pass | unchanged, nothing inside below M8 (engine-revb-read-mux, floorplan check) |
 | utilization: lane 54%, front end 52% | final: lane 53.6%, front end 52.0% | lane-closure-eco, frontend-closure-pass | the same partitions |
-| plain channels between partitions at most 12 um | 11.90 um | engine-closure-pass (`make floorplan-final-ndt_engine`) | 11.90 um (engine-revb-read-mux, floorplan check) |
+| plain channels between partitions at most 12 um | 11.90 um | engine-read-mux-rebuild (`make floorplan-final-ndt_engine`) | 11.90 um (engine-revb-read-mux, floorplan check) |
 | layers: partitions M1 to M6, top M1 to M7, M8 and M9 for power | partitions routed to M6, top to M7; `routing` passes at every level | `signoff run` (routing), `scripts/check_floorplan.py` (layers) | routed to M7, clock to M7 (floorplan check); sign-off `routing` not run |
-| SLVT at most 35% of cells | plain count on the final netlists: lane 9.1%, front end 4.8%, top 10.3%, whole engine 8.9% | engine-closure-pass (`make slvt-share`) | not built |
-| static IR drop at most 2.5% a rail (1.0% in a partition, 1.5% in the top) | front end 0.14%, lane 0.51%, top 0.44% (VDD) and 0.49% (VSS) from the planned bumps; top grid and partition together at most 0.78% at a lane (`make ir-split`) | frontend-closure-pass, lane-closure-pass, engine-closure-pass | not built |
+| SLVT at most 35% of cells | plain count on the final netlists: lane 9.1%, front end 4.8%, top 10.2%, whole engine 8.9% | engine-read-mux-rebuild (`make slvt-share`) | not built |
+| static IR drop at most 2.5% a rail (1.0% in a partition, 1.5% in the top) | front end 0.14%, lane 0.51%, top 0.44% (VDD) and 0.52% (VSS) from the planned bumps; top grid and partition together at most 0.78% at a lane (`make ir-split`) | frontend-closure-pass, lane-closure-pass, engine-read-mux-rebuild | not built |
 | latency at most 72 cycles from scan buffer read to the first pair's terms | 65 cycles, the same in every lane | testbench `+test=single_pair` | the same RTL |
 | throughput at least 280 pairs per 1,000 cycles | 305.5 | testbench `+test=workload` | the same RTL |
 | about 132,000 placed cells (top 10,000, front end 18,000, lanes 4 x 26,000) | synthesized: lane 57,158, front end 25,661, top 12,217; about 266,000 in all (see the specification's sizing) | lane-closure-pass, frontend-closure-pass | the same partitions |
-| die area at most 180,000 um2 (the outline that the specified utilization gives) | 174,094 um2 (463.2 x 375.8 um) | engine-closure-pass | 163,642 um2 (435.4 x 375.8 um; engine-revb-read-mux) |
+| die area at most 180,000 um2 (the outline that the specified utilization gives) | 174,094 um2 (463.2 x 375.8 um) | engine-read-mux-rebuild | 163,642 um2 (435.4 x 375.8 um; engine-revb-read-mux) |
 | 44 macros: 4 `fakeram7_256x256`, and in each lane 2 `fakeram7_256x32` and 8 `fakeram_256x64` | as planned | `signoff run` (macros), `scripts/check_floorplan.py` (macros) | the same |
 
 ## Test
@@ -45,7 +45,7 @@ Every level is built with `make` from the project's root, and its databases stay
 |---|---|
 | `make lane-STAGE`, `make frontend-STAGE` | the partition through `synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `eco` or `final`, in `build/ndt_lane/` or `build/ndt_frontend/`. The ECO stage repairs the routed database and routes it again on the lane (`ndt_lane_ECO = 1`, run lane-closure-eco); on the front end (`ndt_frontend_ECO = 0`) it passes the filled database on. `PARTITION_ECO=0` or `1` on the command line sets both. Each partition runs at a fixed thread count (lane 8, front end 4). |
 | `make top-views` | abstract and slow, typical and fast Liberty of each partition at the stage `ABSTRACT_SOURCE` (default `6_final`), in `build/ndt_engine/views/`. The abstract carries the M6 supply straps cut into 5.4 um pieces, so that the drop analysis spreads the partition current along them. |
-| `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route`, `eco` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `place` sets the 256 last gates of the scan buffer's read mux beside their front-end pins and locks them for global placement, in both revisions (`flow/ndt_engine/read_mux.tcl`, `global_place.tcl`; run engine-revb-read-mux; the base has not been built with it yet). `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. `eco` (on by default, `TOP_ECO = 1`) extracts the routed top in a session of its own (`flow/ndt_engine/eco_extract.tcl`) and repairs it on that extraction with the partitions' ECO script through `flow/ndt_engine/eco.tcl`, which keeps a 35% slew margin and a 25 ps setup margin, times the front end's inputs with 35 ps more setup uncertainty (`flow/ndt_engine/eco_constraints.tcl`) reads its constraints again once the extraction is read, so that the port delays count from the register nearest the extracted mean (`flow/ndt_engine/eco_read_spef.tcl`, run engine-revb-tree-tail-rebuild), and first removes a group clock buffer that only drives another beside it, or whose registers all sit more than 35 ps after the mean (runs engine-eco-slew-clock, engine-eco-margin, engine-revb-tree-tail-rebuild); it keeps the routed wires of the clock nets that the repair did not touch, routes every other net again (run engine-eco-keep-wires; `flow/ndt_engine/eco_route.tcl` clears the nets of a cell named by the router's DRT-1231 stop and routes again, at most four times) and checks its pins the same way. The top runs at a fixed thread count of 8 (`TOP_CORES`). |
+| `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route`, `eco` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `place` sets the 256 last gates of the scan buffer's read mux beside their front-end pins and locks them for global placement, in both revisions (`flow/ndt_engine/read_mux.tcl`, `global_place.tcl`; runs engine-revb-read-mux, engine-read-mux-rebuild). `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. `eco` (on by default, `TOP_ECO = 1`) extracts the routed top in a session of its own (`flow/ndt_engine/eco_extract.tcl`) and repairs it on that extraction with the partitions' ECO script through `flow/ndt_engine/eco.tcl`, which keeps a 35% slew margin and a 25 ps setup margin, times the front end's inputs with 35 ps more setup uncertainty (`flow/ndt_engine/eco_constraints.tcl`) reads its constraints again once the extraction is read, so that the port delays count from the register nearest the extracted mean (`flow/ndt_engine/eco_read_spef.tcl`, run engine-revb-tree-tail-rebuild), and first removes a group clock buffer that only drives another beside it, or whose registers all sit more than 35 ps after the mean (runs engine-eco-slew-clock, engine-eco-margin, engine-revb-tree-tail-rebuild); it keeps the routed wires of the clock nets that the repair did not touch, routes every other net again (run engine-eco-keep-wires; `flow/ndt_engine/eco_route.tcl` clears the nets of a cell named by the router's DRT-1231 stop and routes again, at most four times) and checks its pins the same way. The top runs at a fixed thread count of 8 (`TOP_CORES`). |
 | `make revb-STAGE` | revision B of the top through `plan` to `final`, in `build/ndt_engine_revb/`, from the base's netlist and partition views, at a fixed thread count of 6 (`REVB_CORES`). |
 | `make signoff-revb`, `make revision-b`, `make revb-frozen` | revision B's sign-off run, its comparison with the base (`scripts/check_revision_b.py`), and its `[frozen]` table with the scan links that it stitches anew, written from both final databases (`scripts/revb_frozen_links.py`, run by hand after a build) |
 | `make handoff` | GDS, abstract LEF, netlist with the partitions' netlists, Liberty and SPEF for each corner, and SDC for `func` and `shift` of the final top of each revision, in `build/handoff/base/` and `build/handoff/revb/` |
@@ -66,15 +66,16 @@ CI installs its Debian packages itself. The tools above come with the machine.
 
 ## State
 
-Not signed off at the top. The figures are those of the runs named above.
+The base is signed off at every level. The figures are those of the runs named above.
 
-Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The top, built on them with the scan buffer's select registers, a fanout bound and its ECO stage (run engine-closure-pass), met setup (+11.6 ps at SS) and hold (+7.1 ps at FF) at every corner and in both modes, and passed DRC, LVS, routing, IR, crossings, equivalence, the bench, coverage and mutants in its whole sign-off run; its scan chains shift, its SLVT share is 10.3% and its channels are at most 11.90 um. Rebuilt from its clock tree with the tree's tail bound (run engine-tree-tail) and an ECO that keeps the clock nets' wires (run engine-eco-keep-wires), the base top meets setup (+12.9 ps), hold (+7.5 ps), the port-register clock bound (37.8 ps) and the slew limits together (run engine-tree-tail-rebuild, read by `clocks`, `electrical` and `slack` alone), so the top's slack and clocks rows are gone from `signoff/pending`. Revision B's slew pin is closed.
+Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains.
 
 Open:
 
-- The whole sign-off of the base top on the database of run engine-tree-tail-rebuild has not run; DRC, LVS, IR and the other items passed on engine-closure-pass, whose clock tree and ECO differ.
-- Flat timing of the base misses setup by 3.0 ps at SS on 3 endpoints (engine-tree-tail-rebuild; -11.2 ps on 35 in engine-eco-margin): the worst path runs from the scan buffer's select register to a read-mux gate placed far from its front-end pin, whose slow edge (129.6 ps) makes the hold buffer inside the front end behind the pin take 130.6 ps, which the front end's view does not show. Revision B, with its read mux set by the pins, passed flat timing at every corner (engine-revb-read-mux), so the base's flow now takes the same placement (`flow/ndt_engine/read_mux.tcl`, tried on the base's floorplan: 256 gates within 0.12 um of their pins); the base has not been built with it. Flat hold and the shift mode pass.
-- Revision B (run engine-revb-tree-tail-rebuild): setup -7.6 ps at SS on one input path (`map_first` to `u_map_buffer/in_ready`, a register 62 ps before the mean behind eight hold buffers on the input), because the ECO session read its constraints, and so picked the port delays' reference register, before it read the extraction (26.8 ps off; the ECO now reads them again after it); 8 port registers over the clock bound (worst 52.2 ps, all behind two group buffers of the vox buffer's gated tree, which the ECO now removes; tried on a copy up to the repair, not routed). Its frozen table passes with the 3,166 restitched scan links listed by `make revb-frozen`. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
+- Flat timing of the base misses setup by 1.0 ps at SS on one endpoint (engine-read-mux-rebuild): the input `map_first` into `u_map_buffer/in_ready` through seven hold buffers. Sign-off times that path at +24.0 ps. On the whole netlist the lanes' registers join the mean clock arrival from which the constraints count the input delays, so flat timing takes a lane register 25 ps later as the reference. The read-mux paths of the earlier misses pass. Flat hold and the shift mode pass.
+- The ECO's route of the base lost 24 ps of the setup that its repair had reached (+25.2 to +1.2 ps), where the run before kept it within 0.3 ps. The cause has not been traced.
+- Revision B (run engine-revb-tree-tail-rebuild): setup -7.6 ps at SS on one input path and 8 port registers over the clock bound (52.2 ps). The ECO that reads its constraints after the extraction and removes the late group buffers repaired it to +25.9 ps with 605 changed cells; its route is running again after the first attempt was stopped by the machine running out of memory, so the route and sign-off of that database have not been read. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
+- `make handoff` has not run on either revision.
 - No single `make signoff` has yet run from a clean checkout, and release 1.0 is not tagged.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
