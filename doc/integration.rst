@@ -34,8 +34,12 @@ Hand-off
 
 ``make handoff`` writes each revision's views from its final database, the
 base's into ``build/handoff/base`` and revision B's into
-``build/handoff/revb``. It has not been run on either revision yet, so none
-of the files below has been written or checked.
+``build/handoff/revb``. The base's files were written from the final
+database of run engine-read-mux-rebuild (``make handoff-base``). Its three
+Liberty models differ by corner as expected (the first clock-to-output
+table starts at 257.9 ps at SS, 191.8 ps at TT and 153.2 ps at FF), and
+the netlist holds the top, ``ndt_lane`` and ``ndt_frontend``. No other
+check has been run on these files. Revision B's have not been written yet.
 
 .. list-table::
    :header-rows: 1
