@@ -72,9 +72,9 @@ Closed: both partitions pass their whole sign-off runs, the front end in run fro
 
 Open:
 
-- Flat timing of the base misses setup by 1.0 ps at SS on one endpoint (engine-read-mux-rebuild): the input `map_first` into `u_map_buffer/in_ready` through seven hold buffers. Sign-off times that path at +24.0 ps. On the whole netlist the lanes' registers join the mean clock arrival from which the constraints count the input delays, so flat timing takes a lane register 25 ps later as the reference. The read-mux paths of the earlier misses pass. Flat hold and the shift mode pass.
+- Flat timing of the base misses setup by 1.0 ps at SS on one endpoint (engine-read-mux-rebuild): the input `map_first` into `u_map_buffer/in_ready` through seven hold buffers. Sign-off times that path at +24.0 ps. On the whole netlist the lanes' registers join the mean clock arrival from which the constraints count the input delays, so flat timing takes a lane register 25 ps later as the reference. The lanes' registers arrive 5.7 to 29.7 ps after the top's mean at SS (`make clock-skew`), which moves that mean. The read-mux paths of the earlier misses pass. Flat hold and the shift mode pass.
 - The ECO's route of the base lost 24 ps of the setup that its repair had reached (+25.2 to +1.2 ps), where the run before kept it within 0.3 ps. The cause has not been traced.
-- Revision B (run engine-revb-tree-tail-rebuild): setup -7.6 ps at SS on one input path and 8 port registers over the clock bound (52.2 ps). The ECO that reads its constraints after the extraction and removes the late group buffers repaired it to +25.9 ps with 605 changed cells; its route is running again after the first attempt was stopped by the machine running out of memory, so the route and sign-off of that database have not been read. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
+- Revision B (run engine-revb-tree-tail-rebuild): setup -7.6 ps at SS on one input path and 8 port registers over the clock bound (52.2 ps). The ECO that reads its constraints after the extraction and removes the late group buffers repaired it to +25.9 ps with 605 changed cells; its route was stopped once when the machine ran out of memory, was started again and had not finished when this state was written, so the route and sign-off of that database have not been read. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
 - `make handoff` has written the base's views from the database of engine-read-mux-rebuild (`make handoff-base`); revision B's have not been written.
 - No single `make signoff` has yet run from a clean checkout, and release 1.0 is not tagged.
 
