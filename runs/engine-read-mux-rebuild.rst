@@ -40,8 +40,11 @@ ECO (``5_4_eco.log``, ``5_5_eco_route.log``)::
 The ECO's route lost 24 ps of its repair, where the route of run
 engine-tree-tail-rebuild had kept it within 0.3 ps. The new worst path
 runs inside the corridor register (``u_pair_corridor/top_outstanding[0][1]``
-to ``lane_data[3]``), whose nets were all routed again. It was not traced
-further.
+to ``lane_data[3]``), whose nets were all routed again. The same path was
+already the worst before the ECO (+4.3 ps on the first extraction), through
+the corridor's enable buffers ``place9194`` to ``place9196`` (24 to 32
+loads each). What the repair changed on it, and why the route took the
+gain back, was not traced.
 
 Sign-off, whole run::
 
