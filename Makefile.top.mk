@@ -22,7 +22,7 @@ TOP_LANE_VIEW ?= $(TOP_VIEWS)/ndt_lane/ndt_lane.lef
 TOP_FRONTEND_VIEW ?= $(TOP_VIEWS)/ndt_frontend/ndt_frontend.lef
 
 .PHONY: FORCE top-views top-plan top-netlist top-synth top-floorplan top-place-gp top-place top-cts top-grt \
-	top-detail-route top-route top-eco top-final top-early top-clean handoff
+	top-detail-route top-route top-eco top-hold top-final top-early top-clean handoff
 FORCE:
 
 # PARTITION VIEWS
@@ -105,6 +105,7 @@ TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/ndt_engine/corridor_repea
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
 TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/ndt_engine/eco_route.tcl flow/ndt_engine/eco_read_spef.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
+TOP_HOLD_HOOKS = flow/ndt_engine/hold_extract.tcl flow/ndt_engine/hold.tcl
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
 # Both revisions set the read mux's last gates by their pins before global
 # placement and free them after it (read_mux.tcl, global_place.tcl, which
@@ -118,7 +119,7 @@ TOP_ORFS += PRE_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/ndt_engine/read_mux.tcl 
 TOP_PARTITION_GDS = $(wildcard $(foreach name,$(TOP_PARTITIONS),build/$(name)/6_final.gds))
 
 TOP_UNSTAMPED = $(filter-out $(TOP_VIEW_HOOKS) $(TOP_SYNTH_HOOKS) $(TOP_FLOORPLAN_HOOKS) $(TOP_PLACE_HOOKS) $(TOP_CTS_HOOKS) \
-	$(TOP_PIN_REPAIR_HOOKS) $(TOP_ECO_HOOKS) $(TOP_FINAL_HOOKS),$(wildcard flow/ndt_engine/*.tcl))
+	$(TOP_PIN_REPAIR_HOOKS) $(TOP_ECO_HOOKS) $(TOP_HOLD_HOOKS) $(TOP_FINAL_HOOKS),$(wildcard flow/ndt_engine/*.tcl))
 ifneq ($(TOP_UNSTAMPED),)
 $(warning $(TOP_UNSTAMPED) in no stage's stamp of the top)
 endif
@@ -198,7 +199,7 @@ $(TOP_BUILD)/5_3_fillcell.odb: $(TOP_STAMPS)/pin-repair $(TOP_BUILD)/5_2_route_d
 # flow/ndt_engine/eco.tcl, which removes only the wires of the nets that the
 # repair touched), routes those nets over the kept wires,
 # and checks and mends the block pins of that route as the stage above does,
-# writing 5_route.odb. On a copy of run engine-closure-route the repair read
+# writing 5_6_eco.odb. On a copy of run engine-closure-route the repair read
 # sign-off's figures before it and setup +10.5 ps, hold +10.2 ps and no slew
 # miss after it. With TOP_ECO = 0 the stage copies the filled database, as
 # the stock flow does. Each output is removed first and must exist
@@ -206,9 +207,9 @@ $(TOP_BUILD)/5_3_fillcell.odb: $(TOP_STAMPS)/pin-repair $(TOP_BUILD)/5_2_route_d
 TOP_ECO ?= 1
 
 $(TOP_STAMPS)/eco: $(TOP_STAMPS)/pin-repair FORCE
-	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_route.odb TOP_ECO=$(TOP_ECO) -- $< $(TOP_ECO_HOOKS) $(TOP_SETTINGS)
+	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_6_eco.odb TOP_ECO=$(TOP_ECO) -- $< $(TOP_ECO_HOOKS) $(TOP_SETTINGS)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/eco $(TOP_BUILD)/5_3_fillcell.odb
+$(TOP_BUILD)/5_6_eco.odb: $(TOP_STAMPS)/eco $(TOP_BUILD)/5_3_fillcell.odb
 	rm -f $@ $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/reports/eco_pin_repair.rpt \
 		$(TOP_BUILD)/5_4_eco_before.spef
 ifeq ($(TOP_ECO),1)
@@ -220,7 +221,7 @@ ifeq ($(TOP_ECO),1)
 		ECO_ROUTE_LOG=$(CURDIR)/$(TOP_BUILD)/logs/5_5_eco_route.log run
 	mv $@ $(TOP_BUILD)/5_5_eco_route.odb
 	$(TOP_ORFS) RUN_SCRIPT=flow/ndt_engine/pin_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_pin_repair \
-		PIN_REPAIR_INPUT=5_5_eco_route.odb PIN_REPAIR_OUTPUT=5_route.odb PIN_REPAIR_REPORT=eco_pin_repair.rpt run
+		PIN_REPAIR_INPUT=5_5_eco_route.odb PIN_REPAIR_OUTPUT=5_6_eco.odb PIN_REPAIR_REPORT=eco_pin_repair.rpt run
 	test -f $(TOP_BUILD)/reports/eco_pin_repair.rpt
 	test -f $@
 	grep -h '^eco' $(TOP_BUILD)/logs/5_4_eco.log $(TOP_BUILD)/logs/5_5_eco_route.log
@@ -230,7 +231,33 @@ endif
 	$(TOP_ORFS) do-5_route.sdc
 	test -f $(TOP_BUILD)/5_route.sdc
 
-$(eval $(call top_stage,final,eco,6_final.odb,5_route.odb,$(TOP_FINAL_HOOKS) $(TOP_PARTITION_GDS),do-finish do-gds))
+# HOLD ROUND
+# The ECO's route of every net moves hold at the inputs (flow/ndt_engine/
+# hold.tcl gives the case). The routed top after the ECO is extracted in a
+# session of its own (hold_extract.tcl) and hold.tcl repairs hold alone to
+# TOP_HOLD_MARGIN ps on it, routing only the nets of the cells that it adds
+# or resizes over the kept wires of the rest, and writes 5_route.odb, which
+# the final stage reads. With no endpoint under the margin it copies the
+# ECO's database. The output is removed first and must exist afterwards.
+# hold.tcl repeats the legalization and the route, antenna and fill steps
+# of flow/common/eco.tcl and eco_route.tcl: those files are in the stamps of
+# the partitions' signed-off ECO stages, which a shared file would make run
+# again, so the steps stay written out until those stages are next rebuilt.
+TOP_HOLD_MARGIN ?= 5
+
+$(TOP_STAMPS)/hold: $(TOP_STAMPS)/eco FORCE
+	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_route.odb TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) -- $< $(TOP_HOLD_HOOKS) $(TOP_SETTINGS)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/hold $(TOP_BUILD)/5_6_eco.odb
+	rm -f $@ $(TOP_BUILD)/5_7_hold_before.spef
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/hold_extract.tcl RUN_LOG_NAME_STEM=5_7_hold_extract run
+	test -s $(TOP_BUILD)/5_7_hold_before.spef
+	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/hold.tcl RUN_LOG_NAME_STEM=5_7_hold \
+		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) run
+	test -f $@
+	grep -h '^hold' $(TOP_BUILD)/logs/5_7_hold.log
+
+$(eval $(call top_stage,final,hold,6_final.odb,5_route.odb,$(TOP_FINAL_HOOKS) $(TOP_PARTITION_GDS),do-finish do-gds))
 
 top-netlist: $(TOP_BUILD)/1_2_yosys.v
 top-synth: $(TOP_BUILD)/1_synth.odb
@@ -241,7 +268,8 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-detail-route: $(TOP_BUILD)/5_2_route_drt.odb
 top-route: $(TOP_BUILD)/5_3_fillcell.odb
-top-eco: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_6_eco.odb
+top-hold: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
 # EARLY SIGN-OFF

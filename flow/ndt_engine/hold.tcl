@@ -1,0 +1,151 @@
+# HOLD ROUND OF THE TOP
+# The ECO stage repairs hold to 10 ps on the extraction of the first route
+# and then routes every signal net again, which moves the hold slack of the
+# inputs with the register that the port delays count from. On revision B
+# that route left the flow's extraction at -0.3 ps of hold and sign-off at
+# -1.9 ps at FF, on the two registers behind map_data[43] (run
+# engine-revb-hold-round). This round repairs hold alone on the extraction
+# of the ECO's route, with a margin of TOP_HOLD_MARGIN ps, and routes only
+# the nets of the cells that it adds or resizes over the wires of every
+# other net, so that the timing that the repair read stays. With no
+# endpoint under the margin the database passes on unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_6_eco.odb 5_route.sdc
+set block [ord::get_db_block]
+set hold_margin $::env(TOP_HOLD_MARGIN)
+set spef $::env(RESULTS_DIR)/5_7_hold_before.spef
+if { ![file exists $spef] || [file size $spef] == 0 } {
+  error "hold: $spef from the extraction session is missing"
+}
+
+proc report_hold { label } {
+  puts "hold $label: setup [format %.1f [sta::worst_slack -max]] ps,\
+    hold [format %.1f [sta::worst_slack -min]] ps,\
+    slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+}
+
+# TIMING ON THE EXTRACTION
+# The global routes give the resizer a source for the nets that it adds
+# (EST-0027 otherwise); the extraction then replaces them on every net. The
+# constraints are read again after the extraction, so that the port delays
+# count from the register nearest the extracted mean (eco_read_spef.tcl).
+# The fillers go first: removed after the estimate, they leave the
+# estimator's invalid set full and global_route -start_incremental stops
+# with EST-0104 (first trial of this round, on revision B).
+remove_fillers
+source $::env(FASTROUTE_TCL)
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+report_hold before
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+
+# REPAIR
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_hold repaired
+
+# LEGALIZATION
+# Only new and resized cells move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $placed $name] && [dict get $placed $name] eq \
+       [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+if { [llength $changed] == 0 } {
+  puts "hold: no endpoint under $hold_margin ps, the database passes on unchanged"
+  file copy -force $::env(RESULTS_DIR)/5_6_eco.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# ROUTING
+# A buffer put in front of loads changes the driver's net and makes a new
+# one, and both touch the buffer, so the nets on the changed cells are
+# every net whose connections changed. Those lose their wires; every other
+# net keeps its own.
+set removed 0
+foreach inst $changed {
+  puts "hold: changed [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+}
+set bare 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+       && [$net getWire] eq "NULL" } {
+    incr bare
+  }
+}
+puts "hold: [llength $changed] cells new or resized, $bare nets to route ($removed wires removed here,\
+  the others by the repair)"
+global_route -end_incremental -allow_congestion
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_7_hold_drc.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$route_args
+set rounds 0
+while { [check_antennas] && $rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+set violations [detailed_route_num_drvs]
+if { $violations > 0 } {
+  error "hold: $violations routing violations remain"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_7_hold_antennas.log
+if { ![design_is_routed] } {
+  error "hold: the design has unrouted nets"
+}
+
+# FILL AND CONNECTIONS
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database is written before the extraction, which rewrites the wires.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# TIMING AFTER THE ROUND
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_7_hold_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_7_hold_after.spef
+}
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_hold after
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
