@@ -8,7 +8,7 @@ REVB_BASE ?= build/ndt_engine
 REVB_CORES ?= 6
 REVB_PARTITIONS = ndt_lane ndt_frontend
 REVB_VIEWS = $(REVB_BASE)/views
-REVB_STAGES = plan synth floorplan place-gp place cts grt detail-route route final
+REVB_STAGES = plan synth floorplan place-gp place cts grt detail-route route eco hold final
 
 # TOP_PARTITIONS is emptied, so the top's view rules do not exist in this
 # flow and nothing in it can write the base's views. The netlist is the
@@ -74,7 +74,8 @@ signoff-revb: signoff-build-ndt_engine_revb
 # The revision check compares both final layouts, and the partition files
 # with the hashes that the base's sign-off runs and that of revision B
 # recorded, so it runs after them.
-.PHONY: revision-b revision-b-cost floorplan-final-ndt_engine_revb revision-b-self-test revision-b-cost-self-test
+.PHONY: revision-b revision-b-cost floorplan-final-ndt_engine_revb scan-shift-ndt_engine_revb revision-b-self-test \
+	revision-b-cost-self-test flat-timing-revb clock-skew-revb slvt-share-revb ir-split-revb
 
 revision-b:
 	$(ODB_PYTHON) scripts/check_revision_b.py --base $(REVB_BASE)/6_final.odb --revision-b $(REVB_BUILD)/6_final.odb \
@@ -94,13 +95,37 @@ revision-b-cost:
 floorplan-final-ndt_engine_revb:
 	$(ODB_PYTHON) scripts/check_floorplan.py ndt_engine $(REVB_BUILD)/6_final.odb --final --revision B
 
+# Revision B stitches the top's chains again on its placement, so they are
+# shifted through on its own final database.
+scan-shift-ndt_engine_revb:
+	$(PYTHON) tests/scan_shift/run_top_scan_shift.py --database $(REVB_BUILD)/6_final.odb \
+		--out build/scan_shift/ndt_engine_revb
+
+# The base's own checks of the top, on revision B's sign-off run. Each
+# reports under a name of its own, so that signoff/pending keeps the
+# revisions apart.
+flat-timing-revb:
+	$(PYTHON) scripts/flat_timing.py --top build/signoff/ndt_engine_revb --out $(CHECKS_OUT)/flat_timing_revb \
+		--jobs $(FLAT_JOBS) --threads $(FLAT_THREADS) --check flat-timing-revb
+
+clock-skew-revb:
+	$(PYTHON) scripts/check_clock_skew.py --ndt_engine build/signoff/ndt_engine_revb --flat $(CHECKS_OUT)/flat_timing_revb \
+		--out $(CHECKS_OUT)/clock_skew_revb --check clock-skew-revb
+
+slvt-share-revb:
+	$(PYTHON) scripts/check_slvt.py --ndt_engine build/signoff/ndt_engine_revb --check slvt-share-revb
+
+ir-split-revb:
+	$(PYTHON) scripts/check_ir_split.py --ndt_engine build/signoff/ndt_engine_revb --check ir-split-revb
+
 revision-b-self-test:
 	$(ODB_PYTHON) tests/check_revision_b_bad_input.py
 
 revision-b-cost-self-test:
 	$(PYTHON) tests/revision_cost_bad_input.py
 
-OWN_CHECKS += revision-b floorplan-final-ndt_engine_revb
+OWN_CHECKS += revision-b floorplan-final-ndt_engine_revb scan-shift-ndt_engine_revb flat-timing-revb clock-skew-revb \
+	slvt-share-revb ir-split-revb
 
 # HAND-OFF
 .PHONY: handoff-revb

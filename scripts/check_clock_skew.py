@@ -172,8 +172,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--pending", default=PENDING)
+    parser.add_argument("--check", default=CHECK, help="the check's name in the report and in signoff/pending")
     args = parser.parse_args()
-    report = Report(CHECK, args.pending)
+    report = Report(args.check, args.pending)
     modes = args.mode or ["func", "shift"]
     corners = args.corner or ["SS", "TT", "FF"]
 
@@ -200,7 +201,7 @@ def main():
                     rows.append((mode, corner, bar, top_mean, instance, (early + late) / 2, late - early,
                                  inside[(module, mode, corner)]))
     except CheckError as problem:
-        return error(CHECK, str(problem))
+        return error(args.check, str(problem))
 
     print(f"{'mode':6s} {'corner':6s} {'instance':12s} {'pin':>8s} {'inside':>8s} {'insertion':>10s} "
           f"{'top mean':>9s} {'offset':>8s}   (ns)")

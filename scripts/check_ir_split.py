@@ -98,8 +98,9 @@ def main():
     for level in (TOP,) + PARTITIONS:
         parser.add_argument(f"--{level}", default=f"build/signoff/{level}", help=f"sign-off run folder of {level}")
     parser.add_argument("--pending", default=PENDING)
+    parser.add_argument("--check", default=CHECK, help="the check's name in the report and in signoff/pending")
     args = parser.parse_args()
-    report = Report(CHECK, args.pending)
+    report = Report(args.check, args.pending)
 
     try:
         limits = {level: drop_limit(level) for level in (TOP,) + PARTITIONS}
@@ -108,7 +109,7 @@ def main():
         instances = partition_instances(top_run)
         at_pins = {net: pin_drops(top_run, net, drops[TOP][net]["volts"], instances) for net in NETS}
     except CheckError as problem:
-        return error(CHECK, str(problem))
+        return error(args.check, str(problem))
 
     for net in NETS:
         volts = drops[TOP][net]["volts"]

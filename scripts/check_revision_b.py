@@ -112,6 +112,29 @@ def check_partitions(report, base, revision):
                   f"{len(new)} partitions, {moved} moved" + (f", {problems[0]}" if problems else ", none turned"))
 
 
+# A cell of the partitions is compared by the set of its shapes on each
+# layer and of its instances, so a shape that a cell holds twice counts
+# once. The layouts' merge writes the shapes of a via cell twice when the
+# top's routing defines a via of the same name and geometry as a
+# partition's: the base's merged layout of run engine-read-mux-rebuild holds
+# every shape of VIA_via1_2_25812_18_1_717_36_36 twice, revision B's once
+# (run engine-revb-hold-round). The masks are the same; a cell whose count
+# of repeated shapes differs between the layouts is named in the result.
+def cell_content(layout, cell):
+    shapes = set()
+    count = 0
+    for index in layout.layer_indexes():
+        info = str(layout.get_info(index))
+        for shape in cell.shapes(index).each():
+            shapes.add((info, str(shape)))
+            count += 1
+    instances = set()
+    for inst in cell.each_inst():
+        instances.add((layout.cell(inst.cell_index).name, str(inst.cplx_trans), inst.na, inst.nb,
+                       str(inst.a), str(inst.b)))
+    return shapes, instances, count - len(shapes)
+
+
 def check_gds(report, base_path, revision_path):
     import klayout.db as kdb
 
@@ -121,6 +144,7 @@ def check_gds(report, base_path, revision_path):
         layout.read(path)
         layouts.append(layout)
     problems = []
+    doubled = set()
     for name in PARTITIONS:
         cells = [layout.cell(name) for layout in layouts]
         if None in cells:
@@ -129,10 +153,22 @@ def check_gds(report, base_path, revision_path):
         if cells[0].bbox().empty():
             problems.append(f"the cell {name} of the base is empty")
             continue
-        if not kdb.LayoutDiff().compare(cells[0], cells[1], kdb.LayoutDiff.Silent):
-            problems.append(f"the cell {name} and the cells under it differ")
+        names = [{layout.cell(index).name for index in cell.called_cells()} | {name}
+                 for layout, cell in zip(layouts, cells)]
+        if names[0] != names[1]:
+            problems.append(f"the cells under {name} differ, first {sorted(names[0] ^ names[1])[0]}")
+            continue
+        for cell_name in sorted(names[0]):
+            contents = [cell_content(layout, layout.cell(cell_name)) for layout in layouts]
+            if contents[0][:2] != contents[1][:2]:
+                problems.append(f"the cell {cell_name} under {name} differs")
+                break
+            if contents[0][2] != contents[1][2]:
+                doubled.add(f"{cell_name} ({contents[0][2]} in the base, {contents[1][2]} in revision B)")
+    note = f"; repeated shapes differ in {', '.join(sorted(doubled))}" if doubled else ""
     report.result("gds", not problems,
-                  problems[0] if problems else "the partitions' cells and every cell under them are equal in both layouts")
+                  (problems[0] if problems else
+                   "the partitions' cells and every cell under them hold the same shapes in both layouts") + note)
 
 
 def check_partition_files(report, records, revision_record):

@@ -98,8 +98,9 @@ def main():
                             help=f"sign-off run folder of {level}")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef"))
     parser.add_argument("--pending", default=PENDING)
+    parser.add_argument("--check", default=CHECK, help="the check's name in the report and in signoff/pending")
     args = parser.parse_args()
-    report = Report(CHECK, args.pending)
+    report = Report(args.check, args.pending)
 
     try:
         areas = cell_areas(args.lef)
@@ -119,7 +120,7 @@ def main():
                 name = sorted(unknown)[0]
                 raise CheckError(f"{level}: {unknown[name]} instances of {name}, which is neither a cell nor a macro")
     except CheckError as problem:
-        return error(CHECK, str(problem))
+        return error(args.check, str(problem))
 
     engine = {"cells": 0, "slvt": 0, "area": 0.0, "slvt_area": 0.0}
     for level in LEVELS:

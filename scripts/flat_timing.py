@@ -120,12 +120,13 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--pending", default=PENDING)
+    parser.add_argument("--check", default=CHECK, help="the check's name in the report and in signoff/pending")
     args = parser.parse_args()
     args.partition = args.partition or [("ndt_lane", "build/signoff/ndt_lane"),
                                         ("ndt_frontend", "build/signoff/ndt_frontend")]
     modes = args.mode or ["func", "shift"]
     corners = args.corner or ["SS", "TT", "FF"]
-    report = Report(CHECK, args.pending)
+    report = Report(args.check, args.pending)
 
     try:
         for folder in [args.top] + [path for _, path in args.partition]:
@@ -133,7 +134,7 @@ def main():
                 raise CheckError(f"missing run folder {folder}")
         libraries = {corner: liberty_files(corner) for corner in corners}
     except CheckError as problem:
-        return error(CHECK, str(problem))
+        return error(args.check, str(problem))
 
     sessions = [(mode, corner) for mode in modes for corner in corners]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -165,7 +166,7 @@ def main():
 
     if problems:
         for problem in problems:
-            error(CHECK, problem)
+            error(args.check, problem)
         return 2
 
     for (mode, corner), values in results.items():
