@@ -263,7 +263,8 @@ exist yet.
        top against its 1.5%.
      - no fault (estimate)
      - none needed
-     - revision B sign-off (ir), ``make ir-split``
+     - revision B sign-off (ir: 0.40% on VDD and 0.52% on VSS in run
+       engine-revb-hold-round), ``make ir-split-revb``
    * - B9
      - Clock taps and east pins: only the ``vox_`` registers move, by at
        most 27.8 um, so no clock latency changes, and the east pins keep

@@ -18,11 +18,17 @@ on one input path, from ``map_first`` into ``u_map_buffer/in_ready``, which
 sign-off times at +24.0 ps. The two differ because, on the whole netlist,
 the lanes' registers join the mean that the input delays count from.
 
-Revision B is not signed off. Its latest top is that of run
-engine-revb-tree-tail-rebuild, built again from its clock tree and read by
-a sign-off run of the clock, electrical and slack checks alone. It misses
-setup on one input path and the port-register clock bound on eight
-registers (see `What changes in revision B`_), and it is being built again.
+Revision B's latest top is that of run engine-revb-hold-round, built with
+the same ECO stage as the base and a hold round after it. Its whole
+sign-off run gives the revision B figures below (see `What changes in
+revision B`_ for its verdict), and its flat timing passes (setup +2.1 ps
+at SS, hold +0.4 ps at FF).
+
+The base's final database was written again after the hold round was
+added to the flow. The round found no endpoint of the base under its
+margin and passed the ECO's database on, so the base's database and
+netlist are the same files as those of run engine-read-mux-rebuild, and
+its GDS differs from them only in its time stamps.
 
 The outline and bumps are the floorplan generator's output on the
 partitions' final abstracts, and the pins and scan chains were read from
@@ -39,7 +45,11 @@ database of run engine-read-mux-rebuild (``make handoff-base``). Its three
 Liberty models differ by corner as expected (the first clock-to-output
 table starts at 257.9 ps at SS, 191.8 ps at TT and 153.2 ps at FF), and
 the netlist holds the top, ``ndt_lane`` and ``ndt_frontend``. No other
-check has been run on these files. Revision B's have not been written yet.
+check has been run on these files. Revision B's were written from the
+final database of run engine-revb-hold-round (``make handoff-revb``): its
+Liberty models differ by corner in the same way (the first rising-edge
+table starts at 415.9 ps at SS, 300.7 ps at TT and 234.6 ps at FF), and no
+other check has been run on them.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +83,7 @@ lies 1.08 um inside it on every side. The figures below are the floorplan
 generator's output on the final abstracts of the lane (run
 lane-closure-eco) and the front end (run frontend-closure-pass), and the
 final databases of runs engine-read-mux-rebuild and
-engine-revb-tree-tail-rebuild have the same dies.
+engine-revb-hold-round have the same dies.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +123,8 @@ north and south edges are on M5, each on its layer's track. A group's pins
 are spread evenly over its range in name order, buses by bit. The ranges
 below run from the centre of a group's first pin to that of its last. We
 read them from the final databases of runs engine-read-mux-rebuild and
-engine-revb-tree-tail-rebuild, and the floorplan databases of both
+engine-revb-tree-tail-rebuild (whose pins run engine-revb-hold-round
+keeps, as ``make revision-b`` checks), and the floorplan databases of both
 revisions place every pin in the same spot.
 
 .. list-table::
@@ -203,17 +214,18 @@ a pad (``signoff/ndt_engine.bumps.toml`` and
    * - feed points ``VDD``, ``VSS``
      - 594, 594
      - 594, 540
-   * - static drop in the top grid, worst node (engine-read-mux-rebuild)
+   * - static drop in the top grid, worst node (engine-read-mux-rebuild,
+       engine-revb-hold-round)
      - 0.44% on ``VDD`` (3.05 mV), 0.52% on ``VSS`` (3.65 mV)
-     - not measured
+     - 0.40% on ``VDD`` (2.83 mV), 0.52% on ``VSS`` (3.67 mV)
    * - drop at a lane's cells, top grid and lane grid together
        (engine-read-mux-rebuild, ``make ir-split``)
      - 0.776% at most (``VDD`` at ``u_lane0``)
-     - not measured
+     - 0.719% at most (``VSS`` at ``u_lane2``) (engine-revb-hold-round, ``make ir-split-revb``)
    * - power in the sign-off workload at TT (engine-read-mux-rebuild)
      - 382.2 mW (estimate, since the SRAMs are counted at the
        specification's full-rate figures)
-     - not measured
+     - 381.3 mW (engine-revb-hold-round, the same estimate)
 
 The 2.5% static-drop limit is shared out as 1.0% inside a partition and
 1.5% in the top grid, so the chip's grid and bumps must keep the drop to
@@ -282,9 +294,8 @@ view is typical).
      - 3 ns
 
 The clock's mean arrival at the port registers, which these budgets count
-from, was measured by the whole sign-off run of engine-read-mux-rebuild
-(base) and the check-only sign-off run of engine-revb-tree-tail-rebuild
-(revision B).
+from, was measured by the whole sign-off runs of engine-read-mux-rebuild
+(base) and engine-revb-hold-round (revision B).
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +312,8 @@ from, was measured by the whole sign-off run of engine-read-mux-rebuild
      - 344.8
    * - ``core_clk``
      - revision B
-     - 563.0
-     - 435.7
+     - 563.2
+     - 435.8
      - 363.5
    * - ``fabric_clk``
      - base
@@ -311,14 +322,14 @@ from, was measured by the whole sign-off run of engine-read-mux-rebuild
      - 116.4
    * - ``fabric_clk``
      - revision B
-     - 188.5
-     - 139.7
-     - 112.7
+     - 189.1
+     - 140.5
+     - 113.4
 
 In the base, every port register of ``core_clk`` lies within 33.5 ps of
-that mean at SS, against 47.05 ps allowed. In revision B, 8 of the 1,097
-lie further from it, up to 52.2 ps, which is still open. The port
-registers of ``fabric_clk`` lie within 36.9 ps (base) and 31.9 ps
+that mean at SS, against 47.05 ps allowed, and in revision B all 1,097
+within 40.3 ps. The port
+registers of ``fabric_clk`` lie within 36.9 ps (base) and 31.0 ps
 (revision B) of their mean, against 125 ps allowed. The arcs of the
 Liberty models count from the clock pin, so they include this insertion
 delay. The chip's tree should therefore reach the block's ``core_clk`` pin
@@ -410,15 +421,15 @@ bypasses the reset synchronizers.
 The lane's chains are those of run lane-closure-eco and the front end's
 those of run frontend-closure-pass. The top's chains were traced in the
 final databases of runs engine-read-mux-rebuild and
-engine-revb-tree-tail-rebuild, and they have the same lengths in both
+engine-revb-hold-round, and they have the same lengths in both
 revisions (3,405 flops in all). The top's chains are stitched by placement,
 so the order of their flops differs between layouts. In revision B,
-3,166 scan links are fed from another source than in the base of run
-engine-tree-tail-rebuild. They have not been counted against the base of
-run engine-read-mux-rebuild. The scan shift simulation passed through
-all 25 chains (33,694 flops, 3,642 shift cycles, no wrong bit) on the base
-of run engine-read-mux-rebuild. It has not been run on any revision B
-layout.
+3,159 of the 3,430 scan links are fed from another source than in the base
+of run engine-read-mux-rebuild (``make revb-frozen``). The scan shift
+simulation passed through all 25 chains (33,694 flops, 3,642 shift cycles,
+no wrong bit) on the base of run engine-read-mux-rebuild
+(``make scan-shift-ndt_engine``) and on revision B of run
+engine-revb-hold-round (``make scan-shift-ndt_engine_revb``).
 
 What changes in revision B
 --------------------------
@@ -468,51 +479,41 @@ revisions (``scripts/check_revision_b.py``).
    * - ``channels``
      - plain channels of at most 12 um
 
-``make revision-b`` has not been run yet. It reads the record of revision
-B's whole sign-off, and that sign-off has not run. Revision B's own
-floorplan check (``make floorplan-final-ndt_engine_revb``) passed all
+``make revision-b`` passes all 10 items on the final databases of runs engine-read-mux-rebuild and engine-revb-hold-round, with the base's and revision B's sign-off records. Revision B's own
+floorplan check (``make floorplan-final-ndt_engine_revb``) passes all
 11 items (pins on their sides, the keep-out, aspect 1.158, channels of at
 most 11.90 um, a scan-buffer pair channel of 23.17 um) on the final
-database of run engine-revb-read-mux. Run engine-revb-tree-tail-rebuild was
-built again from the clock tree on that placement, so it has the same
-floorplan, but the check has not been run on it. The frozen check of
-revision B's sign-off passes on run engine-revb-tree-tail-rebuild with the
-3,166 restitched scan links listed.
+database of run engine-revb-hold-round, and the frozen check of its
+sign-off passes with the 3,159 restitched scan links listed.
 
-The two latest layouts compare as follows. The base was built again from
-placement and its figures are those of its whole sign-off run. Revision B
-was built again from its clock tree and its figures are those of a
-check-only sign-off run.
+The two latest layouts compare as follows, each from its whole sign-off
+run and its flat timing (``make flat-timing``, ``make flat-timing-revb``).
+``make revision-b-cost`` writes the full table of the strip's cost from the
+same runs; the run record of engine-revb-hold-round holds it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - base (engine-read-mux-rebuild)
-     - revision B (engine-revb-tree-tail-rebuild)
+     - revision B (engine-revb-hold-round)
    * - east column, from x = 344.628 um to the east edge (um)
      - 118.584
      - 90.774
    * - scan-buffer pair channel (um)
      - 23.166
      - 23.166
-   * - setup at SS
-     - +1.2 ps
-     - -7.6 ps on 2 endpoints, the worst from ``map_first``
-   * - hold at FF
-     - +6.4 ps
-     - +3.7 ps
+   * - setup at SS, sign-off and flat
+     - +1.2 ps, -1.0 ps
+     - +24.0 ps, +2.1 ps
+   * - hold at FF, sign-off and flat
+     - +6.4 ps, +6.4 ps
+     - +4.2 ps, +0.4 ps
    * - ``core_clk`` port registers from their mean at SS
      - 33.5 ps at most, none of 1,099 over 47.05 ps
-     - 52.2 ps at most, 8 of 1,097 over
+     - 40.3 ps at most, none of 1,097 over
+   * - static drop in the top grid, ``VDD`` and ``VSS``
+     - 0.44%, 0.52%
+     - 0.40%, 0.52%
 
-Revision B's setup miss is not the strip's cost alone. The ECO chose the
-reference register of the port budgets before it read the extraction, and
-its hold repair then put buffers on the ``map_`` inputs. The ECO now reads
-its constraints again after the extraction and removes the group clock
-buffers behind the eight late port registers. The base of run
-engine-read-mux-rebuild was routed with these changes, and its ECO found
-no such buffer to remove. Revision B has not yet been routed with them.
-DRC, LVS, static drop, power, equivalence, flat timing and the scan shift
-simulation have not been run on engine-revb-tree-tail-rebuild, and
-revision B's hand-off views have not been written.
+Revision B passes its whole sign-off run (SIGNOFF PASS ndt_engine_revb in run engine-revb-hold-round), and its own checks pass on the same layout: flat timing, the partitions' clock skew, the SLVT share, the drop split, the final floorplan, the scan shift simulation and ``make revision-b``. Its ECO stage repaired setup and hold as the base's did, but its route of every signal net took hold at two ``map_data[43]`` registers to -1.9 ps at FF; the hold round after the ECO put two hold buffers there and routed their four nets over the kept wires of the rest. The base's merged layout holds the shapes of one via cell twice (see the run record); ``make revision-b`` compares shapes as sets and names that cell.

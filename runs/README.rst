@@ -283,3 +283,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - 111,967 (flow, partitions included)
+   * - `engine-revb-hold-round <engine-revb-hold-round.rst>`_
+     - revision B with the ECO that reads its constraints after the extraction and removes late group buffers, then the new hold round (2 hold buffers, 4 nets routed over the kept wires), GDS, whole sign-off: SIGNOFF PASS; flat setup +2.1 ps, hold +0.4 ps
+     - +24.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 111,906 (flow, partitions included)

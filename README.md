@@ -6,27 +6,27 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from the commit that records run engine-read-mux-rebuild and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the base top's run engine-read-mux-rebuild, built from placement with this flow on the final partitions and signed off whole, and revision B's run engine-revb-tree-tail-rebuild, read by a sign-off run of `clocks`, `electrical` and `slack` alone. Both partitions and the base top pass sign-off (SIGNOFF PASS at every level of the base): the top meets setup by +1.2 ps at SS and hold by +6.4 ps at FF, its port registers lie within 33.5 ps of their mean, and DRC, LVS, IR and every other check pass. Flat, the base misses setup by 1.0 ps on one input path, because the whole netlist takes its input delays from a lane register 25 ps later than the top's own reference. Revision B, last built before the ECO read its constraints after the extraction (run engine-revb-tree-tail-rebuild), misses setup by 7.6 ps on one input path and the clock bound on 8 port registers (52.2 ps); it is being built again with that ECO, and the rest of its sign-off has not run. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
+Figures come from the commit that records run engine-revb-hold-round and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the base top's run engine-read-mux-rebuild, built from placement with this flow on the final partitions and signed off whole, and revision B's run engine-revb-hold-round, built with the same flow and the hold round after the ECO and signed off whole. Both partitions and the base top pass sign-off: the top meets setup by +1.2 ps at SS and hold by +6.4 ps at FF, its port registers lie within 33.5 ps of their mean, and DRC, LVS, IR and every other check pass. Revision B's top passes its whole sign-off run too (SIGNOFF PASS ndt_engine_revb): setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean. Flat, the base misses setup by 1.0 ps on one input path, because the whole netlist takes its input delays from a lane register 25 ps later than the top's own reference; revision B's flat timing passes (+2.1 ps setup, +0.4 ps hold). The base's database and netlist were written again, unchanged, by the hold round that the flow has since gained. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
-| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +1.2 ps, hold +6.4 ps at FF in engine-read-mux-rebuild (+12.9 ps and +7.5 ps in engine-tree-tail-rebuild); flat (`make flat-timing`) setup -1.0 ps at SS on one input path, hold +27.5 ps at SS and +6.4 ps at FF on engine-read-mux-rebuild (-3.0 ps on 3 endpoints on engine-tree-tail-rebuild) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, engine-tree-tail-rebuild | sign-off: setup -7.6 ps at SS on 2 endpoints (an input path), hold +3.7 ps (engine-revb-tree-tail-rebuild); +23.0 ps and +7.9 ps, flat +2.1 ps, in engine-revb-read-mux |
-| fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-read-mux-rebuild | not built |
-| modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800), of the lane (4 x 1,693) and of the top (25 chains, 33,694 flops) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, `make scan-shift-LEVEL` | not built |
+| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +1.2 ps, hold +6.4 ps at FF in engine-read-mux-rebuild (+12.9 ps and +7.5 ps in engine-tree-tail-rebuild); flat (`make flat-timing`) setup -1.0 ps at SS on one input path, hold +27.5 ps at SS and +6.4 ps at FF on engine-read-mux-rebuild (-3.0 ps on 3 endpoints on engine-tree-tail-rebuild) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, engine-tree-tail-rebuild | sign-off: setup +24.0 ps at SS, hold +4.2 ps at FF (engine-revb-hold-round; hold -1.9 ps before its hold round); flat (`make flat-timing-revb`) setup +2.1 ps at SS, hold +0.4 ps at FF |
+| fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-read-mux-rebuild | met at the top in both modes and at every corner; crossings pass (engine-revb-hold-round) |
+| modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800), of the lane (4 x 1,693) and of the top (25 chains, 33,694 flops) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, `make scan-shift-LEVEL` | both modes timed at every corner; scan shift simulation through the top's 25 chains, 33,694 flops with the partitions' (engine-revb-hold-round, `make scan-shift-ndt_engine_revb`) |
 | uncertainty 28 ps setup, 8 ps hold | in every SDC, checked by `sdc` in every run | `signoff run` (sdc) | the base's SDC |
-| port budgets: `vox_` 380 ps, `map_` 515 ps, `res_` 425 ps, `ahb_` 1.25 ns | port paths met at the top; top port registers within 47.05 ps of their mean at SS: 1 over in engine-closure-pass (60.1 ps), 2 over in engine-eco-margin (50.2 ps), none in engine-tree-tail-rebuild (worst 37.8 ps) and none in engine-read-mux-rebuild (worst 33.5 ps); partitions' port registers 10.1 ps (front end) and 31.2 ps (lane) | engine-closure-pass, engine-eco-margin, engine-tree-tail-rebuild, engine-read-mux-rebuild, frontend-closure-pass, lane-closure-pass | one input path 7.6 ps short; 8 of 1,097 port registers more than 47.05 ps from their mean at SS, worst 52.2 ps, so `clocks` fails (engine-revb-tree-tail-rebuild; 24 over, 62.2 ps, in engine-revb-read-mux) |
-| port sides: `vox_` east, `map_` and `ahb_` south, `res_` north, `scan_` west | held by the floorplan | `scripts/check_floorplan.py` (pins) | north, south and west pins at the base's places, east pins in order and height (checked on a floorplan) |
-| outline about 1.2:1, within 3.5% in both revisions, east strip of 6% | 463.2 x 375.8 um, 1.232:1 | engine-read-mux-rebuild | 435.4 x 375.8 um, 1.158:1 with a 27.8 um strip, three sites above the bound (engine-revb-read-mux, `make floorplan-final-ndt_engine_revb`) |
-| northwest keep-out of one eighth of the height, nothing below M8 | 47.0 um square | engine-base-full-pass | unchanged, nothing inside below M8 (engine-revb-read-mux, floorplan check) |
+| port budgets: `vox_` 380 ps, `map_` 515 ps, `res_` 425 ps, `ahb_` 1.25 ns | port paths met at the top; top port registers within 47.05 ps of their mean at SS: 1 over in engine-closure-pass (60.1 ps), 2 over in engine-eco-margin (50.2 ps), none in engine-tree-tail-rebuild (worst 37.8 ps) and none in engine-read-mux-rebuild (worst 33.5 ps); partitions' port registers 10.1 ps (front end) and 31.2 ps (lane) | engine-closure-pass, engine-eco-margin, engine-tree-tail-rebuild, engine-read-mux-rebuild, frontend-closure-pass, lane-closure-pass | port paths met; port registers within 40.3 ps (`core_clk`, none of 1,097 over) and 31.0 ps (`fabric_clk`) of their mean at SS (engine-revb-hold-round; 8 over, 52.2 ps, in engine-revb-tree-tail-rebuild) |
+| port sides: `vox_` east, `map_` and `ahb_` south, `res_` north, `scan_` west | held by the floorplan | `scripts/check_floorplan.py` (pins) | north, south and west pins at the base's places, east pins in order and height (`make revision-b` on engine-revb-hold-round) |
+| outline about 1.2:1, within 3.5% in both revisions, east strip of 6% | 463.2 x 375.8 um, 1.232:1 | engine-read-mux-rebuild | 435.4 x 375.8 um, 1.158:1 with a 27.8 um strip, three sites above the bound (engine-revb-hold-round, `make floorplan-final-ndt_engine_revb`) |
+| northwest keep-out of one eighth of the height, nothing below M8 | 47.0 um square | engine-base-full-pass | unchanged, nothing inside below M8 (engine-revb-hold-round, floorplan check) |
 | utilization: lane 54%, front end 52% | final: lane 53.6%, front end 52.0% | lane-closure-eco, frontend-closure-pass | the same partitions |
-| plain channels between partitions at most 12 um | 11.90 um | engine-read-mux-rebuild (`make floorplan-final-ndt_engine`) | 11.90 um (engine-revb-read-mux, floorplan check) |
-| layers: partitions M1 to M6, top M1 to M7, M8 and M9 for power | partitions routed to M6, top to M7; `routing` passes at every level | `signoff run` (routing), `scripts/check_floorplan.py` (layers) | routed to M7, clock to M7 (floorplan check); sign-off `routing` not run |
-| SLVT at most 35% of cells | plain count on the final netlists: lane 9.1%, front end 4.8%, top 10.2%, whole engine 8.9% | engine-read-mux-rebuild (`make slvt-share`) | not built |
-| static IR drop at most 2.5% a rail (1.0% in a partition, 1.5% in the top) | front end 0.14%, lane 0.51%, top 0.44% (VDD) and 0.52% (VSS) from the planned bumps; top grid and partition together at most 0.78% at a lane (`make ir-split`) | frontend-closure-pass, lane-closure-pass, engine-read-mux-rebuild | not built |
+| plain channels between partitions at most 12 um | 11.90 um | engine-read-mux-rebuild (`make floorplan-final-ndt_engine`) | 11.90 um (engine-revb-hold-round, floorplan check) |
+| layers: partitions M1 to M6, top M1 to M7, M8 and M9 for power | partitions routed to M6, top to M7; `routing` passes at every level | `signoff run` (routing), `scripts/check_floorplan.py` (layers) | routed to M7, clock to M7; `routing` passes (engine-revb-hold-round) |
+| SLVT at most 35% of cells | plain count on the final netlists: lane 9.1%, front end 4.8%, top 10.2%, whole engine 8.9% | engine-read-mux-rebuild (`make slvt-share`) | top 10.3%, whole engine 8.9% (engine-revb-hold-round, `make slvt-share-revb`) |
+| static IR drop at most 2.5% a rail (1.0% in a partition, 1.5% in the top) | front end 0.14%, lane 0.51%, top 0.44% (VDD) and 0.52% (VSS) from the planned bumps; top grid and partition together at most 0.78% at a lane (`make ir-split`) | frontend-closure-pass, lane-closure-pass, engine-read-mux-rebuild | top 0.40% (VDD) and 0.52% (VSS) from revision B's bumps; top grid and partition together at most 0.72% at a lane (`make ir-split-revb`) (engine-revb-hold-round) |
 | latency at most 72 cycles from scan buffer read to the first pair's terms | 65 cycles, the same in every lane | testbench `+test=single_pair` | the same RTL |
 | throughput at least 280 pairs per 1,000 cycles | 305.5 | testbench `+test=workload` | the same RTL |
 | about 132,000 placed cells (top 10,000, front end 18,000, lanes 4 x 26,000) | synthesized: lane 57,158, front end 25,661, top 12,217; about 266,000 in all (see the specification's sizing) | lane-closure-pass, frontend-closure-pass | the same partitions |
-| die area at most 180,000 um2 (the outline that the specified utilization gives) | 174,094 um2 (463.2 x 375.8 um) | engine-read-mux-rebuild | 163,642 um2 (435.4 x 375.8 um; engine-revb-read-mux) |
+| die area at most 180,000 um2 (the outline that the specified utilization gives) | 174,094 um2 (463.2 x 375.8 um) | engine-read-mux-rebuild | 163,642 um2 (435.4 x 375.8 um; engine-revb-hold-round) |
 | 44 macros: 4 `fakeram7_256x256`, and in each lane 2 `fakeram7_256x32` and 8 `fakeram_256x64` | as planned | `signoff run` (macros), `scripts/check_floorplan.py` (macros) | the same |
 
 ## Test
@@ -45,9 +45,9 @@ Every level is built with `make` from the project's root, and its databases stay
 |---|---|
 | `make lane-STAGE`, `make frontend-STAGE` | the partition through `synth`, `floorplan`, `place-gp`, `place`, `cts`, `route`, `eco` or `final`, in `build/ndt_lane/` or `build/ndt_frontend/`. The ECO stage repairs the routed database and routes it again on the lane (`ndt_lane_ECO = 1`, run lane-closure-eco); on the front end (`ndt_frontend_ECO = 0`) it passes the filled database on. `PARTITION_ECO=0` or `1` on the command line sets both. Each partition runs at a fixed thread count (lane 8, front end 4). |
 | `make top-views` | abstract and slow, typical and fast Liberty of each partition at the stage `ABSTRACT_SOURCE` (default `6_final`), in `build/ndt_engine/views/`. The abstract carries the M6 supply straps cut into 5.4 um pieces, so that the drop analysis spreads the partition current along them. |
-| `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route`, `eco` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `place` sets the 256 last gates of the scan buffer's read mux beside their front-end pins and locks them for global placement, in both revisions (`flow/ndt_engine/read_mux.tcl`, `global_place.tcl`; runs engine-revb-read-mux, engine-read-mux-rebuild). `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. `eco` (on by default, `TOP_ECO = 1`) extracts the routed top in a session of its own (`flow/ndt_engine/eco_extract.tcl`) and repairs it on that extraction with the partitions' ECO script through `flow/ndt_engine/eco.tcl`, which keeps a 35% slew margin and a 25 ps setup margin, times the front end's inputs with 35 ps more setup uncertainty (`flow/ndt_engine/eco_constraints.tcl`) reads its constraints again once the extraction is read, so that the port delays count from the register nearest the extracted mean (`flow/ndt_engine/eco_read_spef.tcl`, run engine-revb-tree-tail-rebuild), and first removes a group clock buffer that only drives another beside it, or whose registers all sit more than 35 ps after the mean (runs engine-eco-slew-clock, engine-eco-margin, engine-revb-tree-tail-rebuild); it keeps the routed wires of the clock nets that the repair did not touch, routes every other net again (run engine-eco-keep-wires; `flow/ndt_engine/eco_route.tcl` clears the nets of a cell named by the router's DRT-1231 stop and routes again, at most four times) and checks its pins the same way. The top runs at a fixed thread count of 8 (`TOP_CORES`). |
+| `make top-STAGE` | the top through `netlist`, `synth`, `plan`, `floorplan`, `place-gp`, `place`, `cts`, `grt`, `detail-route`, `route`, `eco`, `hold` or `final`, in `build/ndt_engine/`, after the partition stages and views that it reads. `place` sets the 256 last gates of the scan buffer's read mux beside their front-end pins and locks them for global placement, in both revisions (`flow/ndt_engine/read_mux.tcl`, `global_place.tcl`; runs engine-revb-read-mux, engine-read-mux-rebuild). `route` repairs pins that detailed routing left without wire (`flow/ndt_engine/pin_repair.tcl`) before fill, and fails on any that stay open. `eco` (on by default, `TOP_ECO = 1`) extracts the routed top in a session of its own (`flow/ndt_engine/eco_extract.tcl`) and repairs it on that extraction with the partitions' ECO script through `flow/ndt_engine/eco.tcl`, which keeps a 35% slew margin and a 25 ps setup margin, times the front end's inputs with 35 ps more setup uncertainty (`flow/ndt_engine/eco_constraints.tcl`) reads its constraints again once the extraction is read, so that the port delays count from the register nearest the extracted mean (`flow/ndt_engine/eco_read_spef.tcl`, run engine-revb-tree-tail-rebuild), and first removes a group clock buffer that only drives another beside it, or whose registers all sit more than 35 ps after the mean (runs engine-eco-slew-clock, engine-eco-margin, engine-revb-tree-tail-rebuild); it keeps the routed wires of the clock nets that the repair did not touch, routes every other net again (run engine-eco-keep-wires; `flow/ndt_engine/eco_route.tcl` clears the nets of a cell named by the router's DRT-1231 stop and routes again, at most four times) and checks its pins the same way. `hold` extracts the top after the ECO in a session of its own and repairs hold alone to `TOP_HOLD_MARGIN` (5 ps) on that extraction, routing only the nets of the cells that it adds or resizes over the kept wires of every other net (`flow/ndt_engine/hold_extract.tcl`, `hold.tcl`; run engine-revb-hold-round); with no endpoint under the margin it passes the ECO's database on unchanged. The top runs at a fixed thread count of 8 (`TOP_CORES`). |
 | `make revb-STAGE` | revision B of the top through `plan` to `final`, in `build/ndt_engine_revb/`, from the base's netlist and partition views, at a fixed thread count of 6 (`REVB_CORES`). |
-| `make signoff-revb`, `make revision-b`, `make revb-frozen` | revision B's sign-off run, its comparison with the base (`scripts/check_revision_b.py`), and its `[frozen]` table with the scan links that it stitches anew, written from both final databases (`scripts/revb_frozen_links.py`, run by hand after a build) |
+| `make signoff-revb`, `make revision-b`, `make revb-frozen` | revision B's sign-off run, its comparison with the base (`scripts/check_revision_b.py`; a via cell whose shapes a merged layout repeats counts once), and its `[frozen]` table with the scan links that it stitches anew, written from both final databases (`scripts/revb_frozen_links.py`, run by hand after a build). `make flat-timing-revb`, `clock-skew-revb`, `slvt-share-revb`, `ir-split-revb`, `scan-shift-ndt_engine_revb` and `floorplan-final-ndt_engine_revb` run the base's own checks on revision B under names of their own, and `make revision-b-cost` tables the strip's cost (`runs/revision-b-cost.rst`) |
 | `make handoff` | GDS, abstract LEF, netlist with the partitions' netlists, Liberty and SPEF for each corner, and SDC for `func` and `shift` of the final top of each revision, in `build/handoff/base/` and `build/handoff/revb/` |
 | `make signoff` | every level rebuilt to GDS, the partitions side by side, both revisions of the top on views of the final partitions, `signoff run` on each level (the partitions' runs beside the tops' builds) and the project's own checks (`OWN_CHECKS`), with a summary in `build/signoff/summary.txt`. It takes many hours and fails when any step fails. |
 | `make ci` | the checks under Test |
@@ -66,17 +66,17 @@ CI installs its Debian packages itself. The tools above come with the machine.
 
 ## State
 
-The base is signed off at every level. The figures are those of the runs named above.
+Both revisions are signed off at every level: the partitions, the base top and revision B's top each pass their whole sign-off run (SIGNOFF PASS). The figures are those of the runs named above.
 
-Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains.
+Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views, the base's from engine-read-mux-rebuild and revision B's from engine-revb-hold-round.
 
 Open:
 
 - Flat timing of the base misses setup by 1.0 ps at SS on one endpoint (engine-read-mux-rebuild): the input `map_first` into `u_map_buffer/in_ready` through seven hold buffers. Sign-off times that path at +24.0 ps. On the whole netlist the lanes' registers join the mean clock arrival from which the constraints count the input delays, so flat timing takes a lane register 25 ps later as the reference. The lanes' registers arrive 5.7 to 29.7 ps after the top's mean at SS (`make clock-skew`), which moves that mean. The read-mux paths of the earlier misses pass. Flat hold and the shift mode pass.
 - The ECO's route of the base lost 24 ps of the setup that its repair had reached (+25.2 to +1.2 ps), where the run before kept it within 0.3 ps. The cause has not been traced.
-- Revision B (run engine-revb-tree-tail-rebuild): setup -7.6 ps at SS on one input path and 8 port registers over the clock bound (52.2 ps). The ECO that reads its constraints after the extraction and removes the late group buffers repaired it to +25.9 ps with 605 changed cells; its route was stopped once when the machine ran out of memory, was started again and had not finished when this state was written, so the route and sign-off of that database have not been read. DRC, LVS, IR on its bumps, equivalence, `make revision-b` and its hand-off views have not run on it.
-- `make handoff` has written the base's views from the database of engine-read-mux-rebuild (`make handoff-base`); revision B's have not been written.
-- No single `make signoff` has yet run from a clean checkout, and release 1.0 is not tagged.
+- Revision B's flat hold at FF is +0.4 ps on the input `vox_data[5]` into `u_vox_buffer/skid_data[5]`, which sign-off times at +4.2 ps; on the whole netlist the input delays count from a lane register 27.2 ps earlier at FF. It passes, with little margin, and the cause of the 3.8 ps between the two has not been traced (run engine-revb-hold-round).
+- The base's merged layout holds every shape of one via cell, `VIA_via1_2_25812_18_1_717_36_36`, twice: the top's routing defines a via of that name and geometry, and the layouts' merge wrote both into one cell. The masks are the same, DRC and LVS pass, and `make revision-b` names the cell (run engine-revb-hold-round).
+- No single `make signoff` has yet run to its end from a clean checkout. One, started from an empty build folder at commit d562f5c and resumed at 9c5b863 with the same flow inputs, has rebuilt both partitions to GDS and the base top through global routing, and was stopped in the top's detailed routing; its partitions' sign-off runs were stopped by hand and count for nothing. It did not yet have the hold round. Release 1.0 is not tagged.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
 front end's operand selects parallel cases, proved one-hot by
