@@ -238,22 +238,27 @@ endif
 # TOP_HOLD_MARGIN ps on it, routing only the nets of the cells that it adds
 # or resizes over the kept wires of the rest, and writes 5_route.odb, which
 # the final stage reads. With no endpoint under the margin it copies the
-# ECO's database. The output is removed first and must exist afterwards.
+# ECO's database. Before the repair it takes back the hold buffers that a
+# path under TOP_HOLD_SETUP_MARGIN ps of setup does not need, the ECO's
+# setup margin (hold.tcl gives the case). The output is removed first and
+# must exist afterwards.
 # hold.tcl repeats the legalization and the route, antenna and fill steps
 # of flow/common/eco.tcl and eco_route.tcl: those files are in the stamps of
 # the partitions' signed-off ECO stages, which a shared file would make run
 # again, so the steps stay written out until those stages are next rebuilt.
 TOP_HOLD_MARGIN ?= 5
+TOP_HOLD_SETUP_MARGIN ?= 25
 
 $(TOP_STAMPS)/hold: $(TOP_STAMPS)/eco FORCE
-	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_route.odb TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) -- $< $(TOP_HOLD_HOOKS) $(TOP_SETTINGS)
+	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_route.odb TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+		TOP_HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) -- $< $(TOP_HOLD_HOOKS) $(TOP_SETTINGS)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/hold $(TOP_BUILD)/5_6_eco.odb
 	rm -f $@ $(TOP_BUILD)/5_7_hold_before.spef
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/hold_extract.tcl RUN_LOG_NAME_STEM=5_7_hold_extract run
 	test -s $(TOP_BUILD)/5_7_hold_before.spef
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/hold.tcl RUN_LOG_NAME_STEM=5_7_hold \
-		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) run
+		TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) run
 	test -f $@
 	grep -h '^hold' $(TOP_BUILD)/logs/5_7_hold.log
 

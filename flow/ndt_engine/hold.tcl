@@ -6,9 +6,17 @@
 # -1.9 ps at FF, on the two registers behind map_data[43] (run
 # engine-revb-hold-round). This round repairs hold alone on the extraction
 # of the ECO's route, with a margin of TOP_HOLD_MARGIN ps, and routes only
-# the nets of the cells that it adds or resizes over the wires of every
-# other net, so that the timing that the repair read stays. With no
-# endpoint under the margin the database passes on unchanged.
+# the nets of the cells that it adds, resizes or joins over the wires of
+# every other net, so that the timing that the repair read stays. With no
+# change the database passes on unchanged.
+#
+# Before the repair it takes back hold buffers that a path under the ECO's
+# setup margin (TOP_HOLD_SETUP_MARGIN ps) no longer needs. The hold buffers
+# were set at the tree's stage against its clock estimates; on the routed
+# base the seven in front of u_map_buffer/in_ready left 33 ps of hold at FF
+# while that input path kept 22.6 ps of setup at SS, which flat timing, with
+# its input delays counted from a lane register 25 ps later, read as -1.0 ps
+# (run engine-read-mux-rebuild).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -53,6 +61,73 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
+
+# HOLD SURPLUS
+# A hold buffer goes when the path through it has less setup slack than the
+# margin and its hold slack stays at least 5 ps over TOP_HOLD_MARGIN without
+# its largest delay of any corner. The buffers are taken one at a time,
+# worst setup first, and the timing is read again after each, so a second
+# buffer on the same path counts the first one's loss. The repair that
+# follows mends any endpoint that the new wire leaves under the margin. The
+# net that remains of the two is routed again whole.
+set setup_margin $::env(TOP_HOLD_SETUP_MARGIN)
+proc hold_buffers { } {
+  set found {}
+  foreach inst [get_cells -quiet *hold*] {
+    set name [get_full_name $inst]
+    if { ![regexp {(^|/)hold[0-9]+$} $name] } continue
+    set cell [get_property $inst ref_name]
+    if { ![string match BUF* $cell] } continue
+    lappend found $name
+  }
+  return $found
+}
+proc buffer_delay { name } {
+  set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
+  set delay 0.0
+  foreach property {delay_max_rise delay_max_fall} {
+    set delay [expr {max($delay, [get_property $edge $property])}]
+  }
+  return $delay
+}
+set joined {}
+set taken 0
+while { 1 } {
+  set best {}
+  foreach name [hold_buffers] {
+    set pin [get_pins $name/Y]
+    set setup [get_property $pin slack_max]
+    if { $setup >= $setup_margin } continue
+    set hold [expr {[get_property $pin slack_min] - [buffer_delay $name]}]
+    if { $hold < $hold_margin + 5 } continue
+    if { $best eq {} || $setup < [lindex $best 1] } {
+      set best [list $name $setup $hold]
+    }
+  }
+  if { $best eq {} } break
+  lassign $best name setup hold
+  set inst [$block findInst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      lappend nets [$net getName]
+    }
+  }
+  puts [format "hold surplus: %s goes, setup %.1f ps, hold %.1f ps without it" $name $setup $hold]
+  # remove_buffers with no instance removes buffers of its own choice, so
+  # the one named must exist before and be the only one gone after.
+  set before [llength [$block getInsts]]
+  remove_buffers [get_cells $name]
+  if { [$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $before - 1 } {
+    error "hold surplus: remove_buffers did not take exactly $name"
+  }
+  lappend joined {*}$nets
+  incr taken
+}
+puts "hold surplus: $taken buffers taken back"
+report_hold surplus
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_hold repaired
 
@@ -78,8 +153,8 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-if { [llength $changed] == 0 } {
-  puts "hold: no endpoint under $hold_margin ps, the database passes on unchanged"
+if { [llength $changed] == 0 && $taken == 0 } {
+  puts "hold: no endpoint under $hold_margin ps and no surplus, the database passes on unchanged"
   file copy -force $::env(RESULTS_DIR)/5_6_eco.odb $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -100,6 +175,14 @@ foreach inst $changed {
     }
   }
 }
+foreach name [lsort -unique $joined] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    puts "hold: joined net $name"
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
 set bare 0
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
@@ -107,7 +190,7 @@ foreach net [$block getNets] {
     incr bare
   }
 }
-puts "hold: [llength $changed] cells new or resized, $bare nets to route ($removed wires removed here,\
+puts "hold: [llength $changed] cells new or resized, $taken taken back, $bare nets to route ($removed wires removed here,\
   the others by the repair)"
 global_route -end_incremental -allow_congestion
 
