@@ -210,7 +210,7 @@ $(TOP_STAMPS)/eco: $(TOP_STAMPS)/pin-repair FORCE
 	+@$(STAGE_STAMP) $@ $(TOP_BUILD)/5_6_eco.odb TOP_ECO=$(TOP_ECO) -- $< $(TOP_ECO_HOOKS) $(TOP_SETTINGS)
 
 $(TOP_BUILD)/5_6_eco.odb: $(TOP_STAMPS)/eco $(TOP_BUILD)/5_3_fillcell.odb
-	rm -f $@ $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/reports/eco_pin_repair.rpt \
+	rm -f $@ $(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_5_eco_route.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/reports/eco_pin_repair.rpt \
 		$(TOP_BUILD)/5_4_eco_before.spef
 ifeq ($(TOP_ECO),1)
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run
@@ -219,7 +219,7 @@ ifeq ($(TOP_ECO),1)
 	test -f $(TOP_BUILD)/5_4_eco.odb
 	$(TOP_ORFS) RUN_SCRIPT=$(CURDIR)/flow/ndt_engine/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
 		ECO_ROUTE_LOG=$(CURDIR)/$(TOP_BUILD)/logs/5_5_eco_route.log run
-	mv $@ $(TOP_BUILD)/5_5_eco_route.odb
+	mv $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_5_eco_route.odb
 	$(TOP_ORFS) RUN_SCRIPT=flow/ndt_engine/pin_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_pin_repair \
 		PIN_REPAIR_INPUT=5_5_eco_route.odb PIN_REPAIR_OUTPUT=5_6_eco.odb PIN_REPAIR_REPORT=eco_pin_repair.rpt run
 	test -f $(TOP_BUILD)/reports/eco_pin_repair.rpt
