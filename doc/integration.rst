@@ -7,28 +7,26 @@ as planned. Revision B gives a strip on the east side of the die to the
 voxelizer and is otherwise the base. This note gives what chip integration
 needs to place, power and time the block in either revision.
 
-The base is signed off. Its latest top is that of run
-engine-read-mux-rebuild, built again from placement, and its whole
-sign-off run passes (SIGNOFF PASS ndt_engine), which gives the base's
-clock arrivals, drop and power below. The project's own checks pass on the
-same layout: the partitions' clock skew, the SLVT share (10.2% of the top's
-cells), the drop split between the grids, the final floorplan (12 of 12
-items) and the scan shift simulation. Flat timing of the whole netlist still misses setup by 1.0 ps at SS
-on one input path, from ``map_first`` into ``u_map_buffer/in_ready``, which
-sign-off times at +24.0 ps. The two differ because, on the whole netlist,
-the lanes' registers join the mean that the input delays count from.
+The base is signed off on the top of run engine-read-mux-rebuild (SIGNOFF
+PASS ndt_engine, setup +1.2 ps at SS, hold +6.4 ps at FF). Its latest top
+is that of run release-clean-signoff, rebuilt with every level from an
+empty build folder, whose sign-off run reads setup +1.3 ps at SS and hold
++6.1 ps at FF and had passed every check but DRC, mutants and the record
+when it was stopped; its whole verdict is still to come. It is the top of run
+engine-read-mux-rebuild but for one hold buffer (``hold12569``, in front
+of ``u_map_buffer/in_ready``) that the hold round after the ECO takes back,
+since the input path through it had 22.3 ps of setup against the ECO's
+25 ps margin and 12 ps of hold without it. The clock arrivals, drop and
+power below were measured on engine-read-mux-rebuild unless a figure names
+release-clean-signoff; the two differ only on that path. Flat timing of
+the whole netlist passes on release-clean-signoff (setup +1.3 ps at SS,
+hold +6.1 ps at FF, no failing endpoint in either mode).
 
-Revision B's latest top is that of run engine-revb-hold-round, built with
-the same ECO stage as the base and a hold round after it. Its whole
-sign-off run gives the revision B figures below (see `What changes in
-revision B`_ for its verdict), and its flat timing passes (setup +2.1 ps
-at SS, hold +0.4 ps at FF).
-
-The base's final database was written again after the hold round was
-added to the flow. The round found no endpoint of the base under its
-margin and passed the ECO's database on, so the base's database and
-netlist are the same files as those of run engine-read-mux-rebuild, and
-its GDS differs from them only in its time stamps.
+Revision B's latest top is that of run engine-revb-hold-round, which
+release-clean-signoff rebuilt line for line and signed off again. Its
+whole sign-off run gives the revision B figures below (see `What changes
+in revision B`_ for its verdict), and its flat timing passes (setup
++2.1 ps at SS, hold +0.4 ps at FF).
 
 The outline and bumps are the floorplan generator's output on the
 partitions' final abstracts, and the pins and scan chains were read from
@@ -40,13 +38,14 @@ Hand-off
 
 ``make handoff`` writes each revision's views from its final database, the
 base's into ``build/handoff/base`` and revision B's into
-``build/handoff/revb``. The base's files were written from the final
-database of run engine-read-mux-rebuild (``make handoff-base``). Its three
-Liberty models differ by corner as expected (the first clock-to-output
-table starts at 257.9 ps at SS, 191.8 ps at TT and 153.2 ps at FF), and
-the netlist holds the top, ``ndt_lane`` and ``ndt_frontend``. No other
-check has been run on these files. Revision B's were written from the
-final database of run engine-revb-hold-round (``make handoff-revb``): its
+``build/handoff/revb``. Both sets were written by ``make handoff`` from
+the final databases of run release-clean-signoff. The base's three
+Liberty models differ by corner as expected (the first rising-edge table
+starts at 257.5 ps at SS, 191.4 ps at TT and 152.9 ps at FF; 257.9, 191.8
+and 153.2 ps from engine-read-mux-rebuild), and the netlist holds the top,
+``ndt_lane`` and ``ndt_frontend``. No other check has been run on these
+files. Revision B's database is that of run engine-revb-hold-round, built
+again line for line: its
 Liberty models differ by corner in the same way (the first rising-edge
 table starts at 415.9 ps at SS, 300.7 ps at TT and 234.6 ps at FF), and no
 other check has been run on them.
@@ -495,7 +494,7 @@ same runs; the run record of engine-revb-hold-round holds it.
    :header-rows: 1
 
    * - figure
-     - base (engine-read-mux-rebuild)
+     - base (release-clean-signoff; engine-read-mux-rebuild where named)
      - revision B (engine-revb-hold-round)
    * - east column, from x = 344.628 um to the east edge (um)
      - 118.584
@@ -504,10 +503,10 @@ same runs; the run record of engine-revb-hold-round holds it.
      - 23.166
      - 23.166
    * - setup at SS, sign-off and flat
-     - +1.2 ps, -1.0 ps
+     - +1.3 ps, +1.3 ps (engine-read-mux-rebuild: +1.2 ps, -1.0 ps)
      - +24.0 ps, +2.1 ps
    * - hold at FF, sign-off and flat
-     - +6.4 ps, +6.4 ps
+     - +6.1 ps, +6.1 ps (engine-read-mux-rebuild: +6.4 ps, +6.4 ps)
      - +4.2 ps, +0.4 ps
    * - ``core_clk`` port registers from their mean at SS
      - 33.5 ps at most, none of 1,099 over 47.05 ps

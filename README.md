@@ -6,11 +6,11 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from the commit that records run engine-revb-hold-round and before: the partitions' runs frontend-closure-pass, lane-closure-pass and lane-closure-eco (the lane's ECO on the routed database of lane-closure-pass), the base top's run engine-read-mux-rebuild, built from placement with this flow on the final partitions and signed off whole, and revision B's run engine-revb-hold-round, built with the same flow and the hold round after the ECO and signed off whole. Both partitions and the base top pass sign-off: the top meets setup by +1.2 ps at SS and hold by +6.4 ps at FF, its port registers lie within 33.5 ps of their mean, and DRC, LVS, IR and every other check pass. Revision B's top passes its whole sign-off run too (SIGNOFF PASS ndt_engine_revb): setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean. Flat, the base misses setup by 1.0 ps on one input path, because the whole netlist takes its input delays from a lane register 25 ps later than the top's own reference; revision B's flat timing passes (+2.1 ps setup, +0.4 ps hold). The base's database and netlist were written again, unchanged, by the hold round that the flow has since gained. Open items stand in `signoff/pending`, and each row below names the run that made its figure.
+Figures come from run release-clean-signoff where a row names it: every level rebuilt to GDS from an empty build folder at commit e1f3f7c (with the ECO stage's file name mended in 069e9a7), then `make signoff` at commit 3aa6df4. The partitions and revision B's top repeat runs lane-closure-eco, frontend-closure-pass and engine-revb-hold-round line for line, and both partitions passed their whole sign-off runs again in it; the base top repeats run engine-read-mux-rebuild up to its hold round, which now takes back one hold buffer that a path under the ECO's setup margin did not need. The base top's last whole SIGNOFF PASS is that of engine-read-mux-rebuild (setup +1.2 ps at SS, hold +6.4 ps at FF); on the rebuilt base, sign-off reads setup +1.3 ps and hold +6.1 ps and every check that ended passed, with DRC, mutants and the record not finished. Revision B's top passes its whole sign-off run (SIGNOFF PASS ndt_engine_revb, engine-revb-hold-round): setup +24.0 ps, hold +4.2 ps. Flat timing passes on both revisions (base +1.3 ps setup, +6.1 ps hold in release-clean-signoff; revision B +2.1 ps and +0.4 ps), and `signoff/pending` is empty. One `make signoff` that passes every step in one go has not yet run (see Open). Each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
-| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +1.2 ps, hold +6.4 ps at FF in engine-read-mux-rebuild (+12.9 ps and +7.5 ps in engine-tree-tail-rebuild); flat (`make flat-timing`) setup -1.0 ps at SS on one input path, hold +27.5 ps at SS and +6.4 ps at FF on engine-read-mux-rebuild (-3.0 ps on 3 endpoints on engine-tree-tail-rebuild) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, engine-tree-tail-rebuild | sign-off: setup +24.0 ps at SS, hold +4.2 ps at FF (engine-revb-hold-round; hold -1.9 ps before its hold round); flat (`make flat-timing-revb`) setup +2.1 ps at SS, hold +0.4 ps at FF |
+| core clock 1.0625 GHz (0.941 ns) at SS, 0.63 V, 100 C with OCV, hold also at FF | sign-off: front end setup +140.1 ps, hold +6.9 ps; lane setup +2.1 ps, hold +10.9 ps; top setup +1.3 ps, hold +6.1 ps at FF (+1.2 ps and +6.4 ps in engine-read-mux-rebuild, before the hold round took back one hold buffer); flat (`make flat-timing`) setup +1.3 ps at SS, hold +27.5 ps at SS and +6.1 ps at FF, no failing endpoint (-1.0 ps on one input path in engine-read-mux-rebuild, -3.0 ps on 3 endpoints in engine-tree-tail-rebuild) | release-clean-signoff (every level), engine-read-mux-rebuild | sign-off: setup +24.0 ps at SS, hold +4.2 ps at FF (release-clean-signoff and engine-revb-hold-round; hold -1.9 ps before its hold round); flat (`make flat-timing-revb`) setup +2.1 ps at SS, hold +0.4 ps at FF |
 | fabric clock 400 MHz, asynchronous to the core clock; scan shift 100 MHz | met at the top in both modes and at every corner; crossings pass | engine-read-mux-rebuild | met at the top in both modes and at every corner; crossings pass (engine-revb-hold-round) |
 | modes `func` and `shift`, full scan, clock gating | both modes timed at every corner; scan shift simulation passes through every chain of the front end (4 x 800), of the lane (4 x 1,693) and of the top (25 chains, 33,694 flops) | frontend-closure-pass, lane-closure-eco, engine-read-mux-rebuild, `make scan-shift-LEVEL` | both modes timed at every corner; scan shift simulation through the top's 25 chains, 33,694 flops with the partitions' (engine-revb-hold-round, `make scan-shift-ndt_engine_revb`) |
 | uncertainty 28 ps setup, 8 ps hold | in every SDC, checked by `sdc` in every run | `signoff run` (sdc) | the base's SDC |
@@ -66,17 +66,16 @@ CI installs its Debian packages itself. The tools above come with the machine.
 
 ## State
 
-Both revisions are signed off at every level: the partitions, the base top and revision B's top each pass their whole sign-off run (SIGNOFF PASS). The figures are those of the runs named above.
+Both revisions are signed off at every level: the partitions, the base top and revision B's top each pass their whole sign-off run (SIGNOFF PASS), the partitions again in run release-clean-signoff, which rebuilt every level from an empty build folder; that run's whole runs of the two tops had passed every check but DRC when they were stopped. The figures are those of the runs named above.
 
-Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views, the base's from engine-read-mux-rebuild and revision B's from engine-revb-hold-round.
+Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base had passed every check but `mutants`, `drc` and `record` when it was stopped, so the base's last whole SIGNOFF PASS is that of engine-read-mux-rebuild. Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
 
 Open:
 
-- Flat timing of the base misses setup by 1.0 ps at SS on one endpoint (engine-read-mux-rebuild): the input `map_first` into `u_map_buffer/in_ready` through seven hold buffers. Sign-off times that path at +24.0 ps. On the whole netlist the lanes' registers join the mean clock arrival from which the constraints count the input delays, so flat timing takes a lane register 25 ps later as the reference. The lanes' registers arrive 5.7 to 29.7 ps after the top's mean at SS (`make clock-skew`), which moves that mean. The read-mux paths of the earlier misses pass. Flat hold and the shift mode pass.
-- The ECO's route of the base lost 24 ps of the setup that its repair had reached (+25.2 to +1.2 ps), where the run before kept it within 0.3 ps. The cause has not been traced.
+- The ECO's route of the base loses 24 ps of the setup that its repair reached (+25.2 to +1.2 ps), where the run before kept it within 0.3 ps; run release-clean-signoff repeats it exactly. The worst path is the same before the ECO and after its route, in the corridor register: the repair sized `place9194` up to SLVT and gave `place9196`'s net a sixth load, and after the route that net carries 4.8 fF more and its buffer 13 ps more delay. What the repair estimated for that net was not printed, so the share of its estimate in the loss is not measured (run release-clean-signoff).
 - Revision B's flat hold at FF is +0.4 ps on the input `vox_data[5]` into `u_vox_buffer/skid_data[5]`, which sign-off times at +4.2 ps; on the whole netlist the input delays count from a lane register 27.2 ps earlier at FF. It passes, with little margin, and the cause of the 3.8 ps between the two has not been traced (run engine-revb-hold-round).
 - The base's merged layout holds every shape of one via cell, `VIA_via1_2_25812_18_1_717_36_36`, twice: the top's routing defines a via of that name and geometry, and the layouts' merge wrote both into one cell. The masks are the same, DRC and LVS pass, and `make revision-b` names the cell (run engine-revb-hold-round).
-- No single `make signoff` has yet run to its end from a clean checkout. One, started from an empty build folder at commit d562f5c and resumed at 9c5b863 with the same flow inputs, has rebuilt both partitions to GDS and the base top through global routing, and was stopped in the top's detailed routing; its partitions' sign-off runs were stopped by hand and count for nothing. It did not yet have the hold round. Release 1.0 is not tagged.
+- One `make signoff` that passes every step in one go has not yet run. In run release-clean-signoff every level was rebuilt from an empty build folder with the targets that `make signoff` calls (revision B beside the base), both tops' ECO stages stopped at a wrong file name in the recipe and were completed by its remaining lines by hand before commit 069e9a7 mended it, and `make signoff` at commit 3aa6df4 then ran every sign-off run and own check; its run of the base was ended by the machine's out-of-memory killer, beside release runs started outside it, and was run again on its own. Release 1.0 is not tagged.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
 front end's operand selects parallel cases, proved one-hot by
