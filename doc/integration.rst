@@ -7,12 +7,10 @@ as planned. Revision B gives a strip on the east side of the die to the
 voxelizer and is otherwise the base. This note gives what chip integration
 needs to place, power and time the block in either revision.
 
-The base is signed off on the top of run engine-read-mux-rebuild (SIGNOFF
-PASS ndt_engine, setup +1.2 ps at SS, hold +6.4 ps at FF). Its latest top
-is that of run release-clean-signoff, rebuilt with every level from an
-empty build folder, whose sign-off run reads setup +1.3 ps at SS and hold
-+6.1 ps at FF and had passed every check but DRC, mutants and the record
-when it was stopped; its whole verdict is still to come. It is the top of run
+The base is signed off. Its latest top is that of run
+release-clean-signoff, rebuilt with every level from an empty build
+folder, and its whole sign-off run passes (SIGNOFF PASS ndt_engine: setup
++1.3 ps at SS, hold +6.1 ps at FF). It is the top of run
 engine-read-mux-rebuild but for one hold buffer (``hold12569``, in front
 of ``u_map_buffer/in_ready``) that the hold round after the ECO takes back,
 since the input path through it had 22.3 ps of setup against the ECO's

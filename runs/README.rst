@@ -292,10 +292,10 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 111,906 (flow, partitions included)
    * - `release-clean-signoff <release-clean-signoff.rst>`_
-     - every level rebuilt from an empty build folder (partitions and revision B line for line; base with one hold buffer taken back by the hold round), GDS; partitions SIGNOFF PASS in make signoff, front end release run SIGNOFF PASS; base flat timing passes; the tops' whole runs had passed every check but drc (and the base's mutants) when stopped
+     - every level rebuilt from an empty build folder (partitions and revision B line for line; base with one hold buffer taken back by the hold round), GDS, whole sign-off: SIGNOFF PASS at every level (the base's run repeated after the out-of-memory killer ended it in make signoff); base flat timing passes; front end release run passes
      - +1.3
      - 0
      - +6.1
      - 0
-     - 0 (router; sign-off drc not finished)
+     - 0
      - about 111,967 (engine-read-mux-rebuild's less one BUFx2; not read from this run)

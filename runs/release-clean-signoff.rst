@@ -203,11 +203,16 @@ end's release run (``signoff run signoff/ndt_frontend.toml --release -j 4
 The lane's release run was stopped twice by hand to free memory for the
 tops' runs and has not been run to its end.
 
-The base's second run had passed every check but ``mutants``, ``drc`` and
-``record`` when the session's runs ended, and revision B's run every check
-but ``drc`` and ``record``; ``drc`` had read 44 of the base's 358 windows
-and 163 of revision B's 335. The base's run, in the order its checks
-ended::
+Revision B's run in ``make signoff`` passed whole (4,201 s), with the
+same figures as run engine-revb-hold-round::
+
+    PASS  drc          3 of 3 items passed, 4193 s
+            note: the deck ran on 335 of the die's 1672 windows; --seed draws others
+    SIGNOFF PASS ndt_engine_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: ... die_area_um2=1.6364e+05 ... wire_length_um=6.5385e+05 power_mw=381.26 period_ns=0.941 setup_slack_ns=0.02403 hold_slack_ns=0.00425 ... east_strip_um=27.81 aspect_ratio=1.1585
+
+The base's second run (``make signoff-run-ndt_engine SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=7``, 4,189 s) passed whole, in the order its checks ended::
 
     PASS  size         2 of 2 items passed, 41 s
     PASS  structure    7 of 7 items passed, 58 s
@@ -233,11 +238,18 @@ ended::
     PASS  ir           2 of 2 items passed, 1271 s
     PASS  rtl          7 of 7 items passed, 1586 s
     PASS  lvs          7 of 7 items passed, 1612 s
+    PASS  mutants      2 of 2 items passed, 1998 s
+    PASS  drc          3 of 3 items passed, 4181 s
+    SIGNOFF PASS ndt_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... die_area_um2=1.7409e+05 ... cell_area_um2=3939.8 wire_length_um=6.5732e+05 power_mw=382.22 period_ns=0.941 setup_slack_ns=0.00131 hold_slack_ns=0.006141 ...
+
+Its ``--record`` wrote the new base's figures to ``runs/signoff.csv``; the
+partitions' and revision B's runs wrote the figures already there.
 
 Its static drop from the planned bumps is 3.05 mV on ``VDD`` and 3.65 mV
 on ``VSS`` (0.44% and 0.52%), as in engine-read-mux-rebuild; its timing
 figures are those of the timing-only run above (setup 0.00131 ns, hold
-0.006141 ns). The own checks of ``make signoff`` had not started.
+0.006141 ns).
 
 Layout pictures, from the final report of each level of this rebuild:
 ``doc/images/ndt_lane.png``, ``doc/images/ndt_frontend.png`` and
@@ -251,10 +263,11 @@ and ``doc/images/ndt_engine.png`` is this run's base top.
 in 641 s.
 
 Outcome: every level rebuilt from an empty folder reproduces its signed-off
-run, the base with one hold buffer fewer, and the base's flat timing now
-passes, which leaves no row in ``signoff/pending``. Not yet done from this
-rebuild: the whole runs of both tops to their verdicts, the own checks, the
-lane's and the tops' release runs, and one ``make signoff`` that passes
-every step in one go. The next ``make signoff`` finds every build current
-and needs only its runs; nothing else should run beside its two top runs,
-which with release runs beside them outgrew the machine's memory.
+run, the base with one hold buffer fewer, and every level passes its whole
+sign-off run on the rebuilt databases (SIGNOFF PASS ndt_lane, ndt_frontend,
+ndt_engine and ndt_engine_revb). The base's flat timing now passes, which
+leaves no row in ``signoff/pending``. Not done in this run: the lane's and
+the tops' release runs, and one ``make signoff`` that passes every step in
+one go. The next ``make signoff`` finds every build current and needs only
+its runs; nothing else should run beside its two top runs, which with
+release runs beside them outgrew the machine's memory.

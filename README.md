@@ -6,7 +6,7 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from run release-clean-signoff where a row names it: every level rebuilt to GDS from an empty build folder at commit e1f3f7c (with the ECO stage's file name mended in 069e9a7), then `make signoff` at commit 3aa6df4. The partitions and revision B's top repeat runs lane-closure-eco, frontend-closure-pass and engine-revb-hold-round line for line, and both partitions passed their whole sign-off runs again in it; the base top repeats run engine-read-mux-rebuild up to its hold round, which now takes back one hold buffer that a path under the ECO's setup margin did not need. The base top's last whole SIGNOFF PASS is that of engine-read-mux-rebuild (setup +1.2 ps at SS, hold +6.4 ps at FF); on the rebuilt base, sign-off reads setup +1.3 ps and hold +6.1 ps and every check that ended passed, with DRC, mutants and the record not finished. Revision B's top passes its whole sign-off run (SIGNOFF PASS ndt_engine_revb, engine-revb-hold-round): setup +24.0 ps, hold +4.2 ps. Flat timing passes on both revisions (base +1.3 ps setup, +6.1 ps hold in release-clean-signoff; revision B +2.1 ps and +0.4 ps), and `signoff/pending` is empty. One `make signoff` that passes every step in one go has not yet run (see Open). Each row below names the run that made its figure.
+Figures come from run release-clean-signoff where a row names it: every level rebuilt to GDS from an empty build folder at commit e1f3f7c (with the ECO stage's file name mended in 069e9a7), then `make signoff` at commit 3aa6df4. The partitions and revision B's top repeat runs lane-closure-eco, frontend-closure-pass and engine-revb-hold-round line for line, and both partitions passed their whole sign-off runs again in it; the base top repeats run engine-read-mux-rebuild up to its hold round, which now takes back one hold buffer that a path under the ECO's setup margin did not need. The rebuilt base top passes its whole sign-off run (SIGNOFF PASS ndt_engine, run again on its own after the out-of-memory killer ended its run inside `make signoff`): setup +1.3 ps at SS, hold +6.1 ps at FF, DRC, LVS, IR (0.44% and 0.52%) and every other check. Revision B's top passes its whole sign-off run again in it (SIGNOFF PASS ndt_engine_revb): setup +24.0 ps, hold +4.2 ps. Flat timing passes on both revisions (base +1.3 ps setup, +6.1 ps hold in release-clean-signoff; revision B +2.1 ps and +0.4 ps), and `signoff/pending` is empty. One `make signoff` that passes every step in one go has not yet run (see Open). Each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
@@ -66,9 +66,9 @@ CI installs its Debian packages itself. The tools above come with the machine.
 
 ## State
 
-Both revisions are signed off at every level: the partitions, the base top and revision B's top each pass their whole sign-off run (SIGNOFF PASS), the partitions again in run release-clean-signoff, which rebuilt every level from an empty build folder; that run's whole runs of the two tops had passed every check but DRC when they were stopped. The figures are those of the runs named above.
+Both revisions are signed off at every level: the partitions, the base top and revision B's top each pass their whole sign-off run (SIGNOFF PASS), again in run release-clean-signoff, which rebuilt every level from an empty build folder. The figures are those of the runs named above.
 
-Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base had passed every check but `mutants`, `drc` and `record` when it was stopped, so the base's last whole SIGNOFF PASS is that of engine-read-mux-rebuild. Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
+Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base passes (SIGNOFF PASS ndt_engine, 29 checks, DRC on 358 windows). Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
 
 Open:
 
