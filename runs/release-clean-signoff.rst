@@ -201,7 +201,7 @@ end's release run (``signoff run signoff/ndt_frontend.toml --release -j 4
     SIGNOFF PASS ndt_frontend: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 The lane's release run was stopped twice by hand to free memory for the
-tops' runs and has not been run to its end.
+tops' runs, and passed when run again (below).
 
 Revision B's run in ``make signoff`` passed whole (4,201 s), with the
 same figures as run engine-revb-hold-round::
@@ -251,6 +251,42 @@ on ``VSS`` (0.44% and 0.52%), as in engine-read-mux-rebuild; its timing
 figures are those of the timing-only run above (setup 0.00131 ns, hold
 0.006141 ns).
 
+Own checks
+----------
+
+``make signoff`` ran the own checks after the sign-off runs; the base's
+read the folder of its second run. The summary, at the time this record
+was written (the remaining checks of revision B were still running)::
+
+    four-state passed after 25 s
+    scan-shift-ndt_lane passed after 175 s
+    scan-shift-ndt_frontend passed after 36 s
+    scan-shift-ndt_engine passed after 900 s
+    stage-onehot-proof passed after 2 s
+    flat-timing passed after 662 s
+    clock-skew passed after 141 s
+    slvt-share passed after 1 s
+    ir-split passed after 1 s
+    floorplan-final-ndt_lane passed after 10 s
+    floorplan-final-ndt_frontend passed after 4 s
+    floorplan-final-ndt_engine passed after 12 s
+    revision-b passed after 53 s
+    floorplan-final-ndt_engine_revb passed after 12 s
+
+Flat timing in ``make signoff`` gave the same table as the timing-only
+runs above. Excerpts::
+
+    PASS    clock-skew/func/SS/u_lane0               +37.8 ps from the top's mean of 0.5392 ns (at most 47.1)
+    PASS    slvt-share/ndt_engine                    10.2% of 32305 cells by count, 8.9% of 3939.8 um2 by area, at most 35% by count (the top's own cells)
+    PASS    slvt-share/engine                        8.9% of 296941 cells by count, 7.5% of 40027.3 um2 by area, at most 35% by count
+    PASS    ir-split/VDD/u_lane0                     0.776% (5.44 mV) of at most 2.5%: top grid 0.267% (at its pins, at most 1.5%), inside 0.510% (at most 1.0%)
+
+The lane's release run (``signoff run signoff/ndt_lane.toml --release -j 4
+--out build/signoff_release/ndt_lane``), started again once revision B's
+run had ended, passed::
+
+    SIGNOFF PASS ndt_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Layout pictures, from the final report of each level of this rebuild:
 ``doc/images/ndt_lane.png``, ``doc/images/ndt_frontend.png`` and
 ``doc/images/ndt_engine_revb.png`` are byte-equal to the committed ones,
@@ -266,8 +302,8 @@ Outcome: every level rebuilt from an empty folder reproduces its signed-off
 run, the base with one hold buffer fewer, and every level passes its whole
 sign-off run on the rebuilt databases (SIGNOFF PASS ndt_lane, ndt_frontend,
 ndt_engine and ndt_engine_revb). The base's flat timing now passes, which
-leaves no row in ``signoff/pending``. Not done in this run: the lane's and
-the tops' release runs, and one ``make signoff`` that passes every step in
-one go. The next ``make signoff`` finds every build current and needs only
+leaves no row in ``signoff/pending``. Both partitions pass their release
+runs. Not done in this run: the tops' release runs, and one ``make
+signoff`` that passes every step in one go. The next ``make signoff`` finds every build current and needs only
 its runs; nothing else should run beside its two top runs, which with
 release runs beside them outgrew the machine's memory.

@@ -68,14 +68,14 @@ CI installs its Debian packages itself. The tools above come with the machine.
 
 Both revisions are signed off at every level: the partitions, the base top and revision B's top each pass their whole sign-off run (SIGNOFF PASS), again in run release-clean-signoff, which rebuilt every level from an empty build folder. The figures are those of the runs named above.
 
-Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base passes (SIGNOFF PASS ndt_engine, 29 checks, DRC on 358 windows). Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
+Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base passes (SIGNOFF PASS ndt_engine, 29 checks, DRC on 358 windows), and its own checks pass on it in `make signoff`: the scan shift simulation of every level, flat timing, clock skew of the partitions (lanes up to +37.8 ps from the top's mean at SS, against 47.1), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplans and `make revision-b`; revision B's scan shift, flat timing, clock skew, SLVT and IR split checks were still running when the record was written. Both partitions pass their release runs (`signoff run --release`). Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
 
 Open:
 
 - The ECO's route of the base loses 24 ps of the setup that its repair reached (+25.2 to +1.2 ps), where the run before kept it within 0.3 ps; run release-clean-signoff repeats it exactly. The worst path is the same before the ECO and after its route, in the corridor register: the repair sized `place9194` up to SLVT and gave `place9196`'s net a sixth load, and after the route that net carries 4.8 fF more and its buffer 13 ps more delay. What the repair estimated for that net was not printed, so the share of its estimate in the loss is not measured (run release-clean-signoff).
 - Revision B's flat hold at FF is +0.4 ps on the input `vox_data[5]` into `u_vox_buffer/skid_data[5]`, which sign-off times at +4.2 ps; on the whole netlist the input delays count from a lane register 27.2 ps earlier at FF. It passes, with little margin, and the cause of the 3.8 ps between the two has not been traced (run engine-revb-hold-round).
 - The base's merged layout holds every shape of one via cell, `VIA_via1_2_25812_18_1_717_36_36`, twice: the top's routing defines a via of that name and geometry, and the layouts' merge wrote both into one cell. The masks are the same, DRC and LVS pass, and `make revision-b` names the cell (run engine-revb-hold-round).
-- One `make signoff` that passes every step in one go has not yet run. In run release-clean-signoff every level was rebuilt from an empty build folder with the targets that `make signoff` calls (revision B beside the base), both tops' ECO stages stopped at a wrong file name in the recipe and were completed by its remaining lines by hand before commit 069e9a7 mended it, and `make signoff` at commit 3aa6df4 then ran every sign-off run and own check; its run of the base was ended by the machine's out-of-memory killer, beside release runs started outside it, and was run again on its own. Release 1.0 is not tagged.
+- One `make signoff` that passes every step in one go has not yet run. In run release-clean-signoff every level was rebuilt from an empty build folder with the targets that `make signoff` calls (revision B beside the base), both tops' ECO stages stopped at a wrong file name in the recipe and were completed by its remaining lines by hand before commit 069e9a7 mended it, and `make signoff` at commit 3aa6df4 then ran every sign-off run and own check; its run of the base was ended by the machine's out-of-memory killer, beside release runs started outside it, and was run again on its own. Release 1.0 is not tagged: the partitions' release runs pass, and the tops' release runs have not been run.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
 front end's operand selects parallel cases, proved one-hot by
