@@ -342,7 +342,12 @@ the revisions. ``func`` holds ``scan_en`` and ``test_mode`` at 0 and
 ``fabric_clk`` ends on a synchronizer or on a register qualified by one, so
 it is bounded to one period of the capturing clock and has no hold check.
 The reset pins are bounded to one period of their own clock. The chip must
-time the two clocks as asynchronous.
+time the two clocks as asynchronous. Neither clock may run faster than its
+rated frequency, and the ``fabric_clk`` period must be at least twice the
+``core_clk`` period. The minimum low times of the resets (see `Resets`_)
+are then the larger of the figure in the table and two ``fabric_clk``
+periods for ``core_rst_n``, or one ``fabric_clk`` period for
+``fabric_rst_n``.
 
 Resets
 ------
@@ -366,7 +371,9 @@ either alone or both together. The minimum low times are:
 After ``fabric_rst_n`` rises, ``ahb_hreadyout`` rises at the third
 ``fabric_clk`` edge (fourth at worst). After ``core_rst_n`` rises,
 ``vox_ready`` and ``map_ready`` can be 1 from the third ``core_clk`` edge
-(fourth at worst). What each reset alone does to an open packet, a START
+(fourth at worst). ``map_ready`` of an idle core with an empty input buffer
+rises at that edge. ``vox_ready`` waits until SCAN_LOAD is armed again.
+What each reset alone does to an open packet, a START
 or a result is given in the specification (section Clocks and resets).
 
 Scan

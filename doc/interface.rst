@@ -241,7 +241,8 @@ every reset and are unknown until first written.
        ABORTED. DONE is set, and DONE_SEQ loaded, when the core reports the
        end of an iteration, in the same cycle in which BUSY falls. ABORTED
        is set when the core is reset under an open START or a running
-       iteration, and BUSY falls with it. CORE_RESET is the core's reset
+       iteration, and BUSY falls with it. START leaves DONE, ABORTED and
+       DONE_SEQ unchanged. CORE_RESET is the core's reset
        state. Bits 3 and 4 are copies of the core's state (see Status
        timing).
    * - 0x008
@@ -305,13 +306,19 @@ Status timing
 
 The values that the core owns reach the fabric in a status message that the
 core repeats without pause. A change in the core is visible in STATUS and the
-count registers within 12 ``fabric_clk`` cycles. BUSY, DONE and SCAN_LOAD
-are ordered against these copies:
+count registers within 12 ``fabric_clk`` cycles. A stream beat changes
+SCAN_VALID, SCAN_COUNT, MAP_VALID and its drop count in the core within five
+``core_clk`` cycles of its acceptance. For 24 ``fabric_clk`` cycles after a
+fabric reset ends, a copy can show any value that the core held from 12
+``fabric_clk`` cycles before the reset on. A DONE report still due sets DONE
+within 20 ``fabric_clk`` cycles after the reset ends, or is lost. BUSY, DONE
+and SCAN_LOAD are ordered against these copies:
 
 * DONE is set in the same cycle in which BUSY falls, and the message that
   sets it also carries the final LATENCY.
 * SCAN_LOAD falls only after SCAN_VALID, SCAN_COUNT and DROP_COUNT show the
-  packet that disarmed it.
+  packet that disarmed it. At a core reset, SCAN_LOAD can fall one
+  ``fabric_clk`` cycle before CORE_RESET reads 1.
 * A START is taken by the core within two ``fabric_clk`` and three
   ``core_clk`` cycles of the write, when the core is idle and out of reset.
 
@@ -391,5 +398,8 @@ Where requests meet
        waits. One accepted earlier from another slave's ``hready`` is met
        by the reset and gets ERROR
    * - both resets together, released in either order
-     - STATUS reads 0 (CORE_RESET 1 while the core is still in reset), no
-       ABORTED, no handshake left open
+     - no handshake left open. When CORE_RESET reaches the fabric while the
+       fabric's internal reset is active, STATUS reads 0 (CORE_RESET 1 while
+       the core is still in reset) and ABORTED is not set. When it arrives
+       later, ABORTED is set by the rule of the specification, section
+       Crossings

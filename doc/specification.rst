@@ -1058,11 +1058,20 @@ A fabric reset alone has these effects:
   by it.
 
 When both resets are active together each domain behaves as above. Since
-the fabric is in reset, ABORTED is not set, and after both resets STATUS
-reads 0 apart from CORE_RESET while the core is still in reset. A request
+the fabric is in reset, ABORTED is not set. This holds when CORE_RESET
+reaches the fabric while the fabric's internal reset is active. When it
+arrives later, the ABORTED rule of `Crossings`_ applies. Apart from such an
+ABORTED, STATUS reads 0 after both resets, with CORE_RESET at 1 while the
+core is still in reset. A request
 still open when its receiving side leaves reset is acknowledged without
 effect (see `Crossings`_), so no handshake is left waiting whatever the
 order of release.
+
+Neither clock may run faster than its rated frequency, and the
+``fabric_clk`` period must be at least twice the ``core_clk`` period. The
+minimum low times are then the larger of the figure in the table below and
+two ``fabric_clk`` periods for ``core_rst_n``, or one ``fabric_clk`` period
+for ``fabric_rst_n``.
 
 The minimum low times of the reset pins are:
 
@@ -1092,7 +1101,9 @@ The minimum low times of the reset pins are:
 After the pin rises, the AHB-Lite slave leaves reset at the second
 ``fabric_clk`` edge (third at worst) and ``ahb_hreadyout`` rises at the next
 edge. ``vox_ready`` and ``map_ready`` can be 1 from the third ``core_clk``
-edge after ``core_rst_n`` rises (fourth at worst).
+edge after ``core_rst_n`` rises (fourth at worst). ``map_ready`` of an idle
+core with an empty input buffer rises at that edge. ``vox_ready`` waits
+until SCAN_LOAD is armed again.
 
 Iteration control
 -----------------
@@ -1198,8 +1209,9 @@ requests while it sees CORE_RESET.
 The core sends a status snapshot whenever its handshake is idle. The
 message holds SCAN_VALID, MAP_VALID, SCAN_COUNT, both drop counts, LATENCY,
 DONE and DONE_SEQ. DONE is 1 in the first snapshot taken after the last
-result beat. The fabric copies every message while CORE_RESET is 0, and
-sets DONE only from a message that is not stale. A full handshake takes at
+result beat. The fabric copies every message while CORE_RESET is 0. It
+copies the fields of a stale status message too, and ignores its DONE. A
+full handshake takes at
 most three edges of each receiving clock for each of its four phases, about
 21 ns, so a change in the core reaches STATUS and the count registers within
 12 ``fabric_clk`` cycles.
