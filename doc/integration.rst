@@ -368,6 +368,7 @@ either alone or both together. The minimum low times are:
    * - either, with ``test_mode`` at 1
      - 10 ns
 
+``vox_ready`` and ``map_ready`` are 0 from the fall of ``core_rst_n``.
 After ``fabric_rst_n`` rises, ``ahb_hreadyout`` rises at the third
 ``fabric_clk`` edge (fourth at worst). After ``core_rst_n`` rises,
 ``vox_ready`` and ``map_ready`` can be 1 from the third ``core_clk`` edge

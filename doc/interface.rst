@@ -92,7 +92,7 @@ Ports
    * - ``ahb_hrdata[31:0]``
      - out
      - fabric
-     - 0
+     - held
      - read data, valid in the last cycle of an OKAY read, and held at other
        times
    * - ``ahb_irq``
@@ -186,13 +186,19 @@ response completes, and read data is taken at the same edge.
    * - met by a fabric reset
      - ``hreadyout`` 0 through the reset, then ``hresp`` 1 with
        ``hreadyout`` 0, then ``hresp`` 1 with ``hreadyout`` 1
+   * - accepted before a fabric reset that comes in its wait cycle
+     - ``hreadyout`` 0 through the reset, then ``hreadyout`` 1 with
+       ``hresp`` 0, or the ERROR response if it is refused
 
 A transfer is met by a fabric reset when its address phase is accepted while
-the slave's internal reset is active, or when the reset comes before the
-edge that ends its first data-phase cycle. Such a transfer has no effect.
-The slave holds ``hreadyout`` at 0 during its reset, which departs from the
-AMBA rule for reset, so that no transfer is accepted while the registers
-behind it are in reset.
+the slave's internal reset is active. Such a transfer has no effect. A
+transfer accepted before the reset is decided at the end of its wait cycle
+as without the reset, since the reset's asynchronous assertion must not
+decide which register bits a write changes. A write then takes effect in
+full and a read takes its data, and the response given after the reset
+says which. The slave holds ``hreadyout`` at 0 during its reset, which
+departs from the AMBA rule for reset, so that no transfer is accepted while
+the registers behind it are in reset.
 
 A transfer is refused, and changes nothing, when:
 
@@ -202,6 +208,10 @@ A transfer is refused, and changes nothing, when:
 * it writes VOXEL_SHIFT with bits 3:0 below 5,
 * it writes CTRL with bit 0 (START) while BUSY or CORE_RESET is 1, or
 * it writes CTRL with bit 16 (SCAN_LOAD) while CORE_RESET is 1.
+
+A write of START or SCAN_LOAD is also refused in the cycle after CORE_RESET
+falls and in the first cycle after the slave leaves reset (see the
+specification, section Crossings).
 
 A write to a read-only register is accepted and changes nothing, and a read
 of CTRL returns 0.
@@ -376,7 +386,7 @@ Where requests meet
      - ABORTED 1, BUSY 0, SCAN_VALID and MAP_VALID 0, the result packet is
        cut, and no DONE follows for that START
    * - core reset during a scan or refill packet
-     - ready 0. After the reset SCAN_LOAD must be armed again, beats are
+     - ready 0 from the assertion. After the reset SCAN_LOAD must be armed again, beats are
        dropped until one with ``first``, and the cut packet is never stored
    * - fabric reset during an iteration
      - the iteration finishes and its packet leaves on ``res_``. BUSY reads
@@ -391,8 +401,10 @@ Where requests meet
    * - fabric reset while SCAN_LOAD is armed
      - the arm is withdrawn unless a scan packet is open, which then goes
        on to its last beat
-   * - fabric reset in an AHB transfer, or a transfer accepted during it
+   * - AHB transfer accepted during a fabric reset
      - ERROR after the reset, no effect
+   * - fabric reset in the wait cycle of an AHB transfer
+     - the transfer is decided as without the reset and answered after it
    * - AHB transfer placed in the first cycles after ``fabric_rst_n`` rises
      - ``hreadyout`` is 0 until the slave leaves reset, so the transfer
        waits. One accepted earlier from another slave's ``hready`` is met

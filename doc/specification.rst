@@ -1009,12 +1009,19 @@ Each reset pin is asserted asynchronously and released through a two-stage
 synchronizer of its own domain, so the internal reset ends at the second
 clock edge after the pin rises, or the third when the first edge falls
 within the synchronizer's setup window. Registers are reset synchronously at
-every edge while the internal reset is active. Both clock gates of the top
-(scan-buffer write path and map write path) are forced open while the core
-reset is active. Their latch is transparent while the clock is low, so every
-rising edge after the first falling edge of the reset reaches the gated
-registers. In ``test_mode`` the synchronizers are bypassed and the pins act
-directly.
+every edge while the internal reset is active. Because the assertion is
+asynchronous, it can fall inside the setup window of the reset's first edge,
+where it must not decide between two next values of a register that the
+reset does not clear. Such logic reads a registered copy of the level
+instead (``core_resetting``, ``fabric_resetting`` and one in each stream
+buffer) and so acts from the reset's second edge: the status sender of the
+core, the START and SCAN_LOAD senders, the commit of an AHB-Lite transfer
+and the force input of the two clock gates of the top (scan-buffer write
+path and map write path). The gates' latch is transparent while the clock
+is low, so every rising edge from the second edge of the reset to the first
+edge after it reaches the gated registers. The ready registers of the two
+stream inputs are cleared asynchronously. In ``test_mode`` the
+synchronizers are bypassed and the pins act directly.
 
 A core reset alone has these effects:
 
@@ -1023,16 +1030,19 @@ A core reset alone has these effects:
 * SCAN_VALID, MAP_VALID, SCAN_COUNT, DROP_COUNT and LATENCY become 0 and
   SCAN_LOAD is disarmed. The scan buffer and the lane memories keep their
   contents, but they are not used until a new complete packet arrives.
-* ``vox_ready`` and ``map_ready`` are 0 from the first ``core_clk`` edge
-  after the assertion. A packet cut by the reset is not resumed. Each
+* ``vox_ready`` and ``map_ready`` fall with the assertion, so no beat is
+  taken while the core is in reset. A packet cut by the reset is not
+  resumed. Each
   stream drops beats until one with ``first`` and counts them in
   DROP_COUNT.
 * ``res_valid`` is 0 from the first ``core_clk`` edge after the assertion,
-  so the result packet is cut. The next packet starts with ``res_first``.
+  so the result packet is cut. A beat still on the port at that edge can be
+  taken, since it was complete before the reset. The next packet starts
+  with ``res_first``.
 * The fabric side sees CORE_RESET. It sets ABORTED if a START was open or an
   iteration was running, drops a START or SCAN_LOAD request that the core
   has not taken, and answers START and SCAN_LOAD writes with ERROR while
-  CORE_RESET is 1.
+  CORE_RESET is 1 and in the cycle after it falls.
 
 A fabric reset alone has these effects:
 
@@ -1040,7 +1050,7 @@ A fabric reset alone has these effects:
   copies of the core's status read 0 until the next status message.
 * A START or SCAN_LOAD request is raised at the edge at which its write
   takes effect, so a write answered OKAY has always raised it. The reset
-  clears the request, and any request still pending, at its first edge. A
+  clears the request, and any request still pending, at its second edge. A
   raised request has then been 1 for at least one fabric cycle (two
   core cycles), so an idle core out of reset always takes it.
 * The pose and constant registers keep their values.
@@ -1051,11 +1061,13 @@ A fabric reset alone has these effects:
   is already open goes on to its last beat.
 * ``ahb_hreadyout`` is 0 from the first ``fabric_clk`` edge after the
   assertion until the internal reset ends. A transfer whose address phase
-  is accepted while the internal reset is active, or whose data phase is
-  in progress when the reset comes, has no effect and is answered with the
-  two-cycle ERROR response once the reset ends. The two registers that
-  track the transfer follow the bus through the reset and are not cleared
-  by it.
+  is accepted while the internal reset is active has no effect and is
+  answered with the two-cycle ERROR response once the reset ends. A
+  transfer accepted before the reset is decided at the end of its wait
+  cycle as without the reset: a write takes effect in full and a read
+  takes its data, and either is answered OKAY once the reset ends, or with
+  ERROR if it is refused. The registers that track the transfer, and the
+  read data, follow the bus through the reset and are not cleared by it.
 
 When both resets are active together each domain behaves as above. Since
 the fabric is in reset, ABORTED is not set. This holds when CORE_RESET
@@ -1086,8 +1098,17 @@ The minimum low times of the reset pins are:
      - The core's reset level register is 1 for at least L + 0.941 ns for a
        pin low time L, and the fabric synchronizer must see it at two
        ``fabric_clk`` edges, so L + 0.941 ns >= 5 ns and L >= 4.06 ns. The
-       same pulse gives the core registers, the gated registers and the
-       partitions (which register ``rst_n`` once) at least two reset edges.
+       same bound keeps an old status message out of the fabric's copies.
+       A status request open at the core's first reset edge, which comes
+       at most 0.941 ns after the pin falls, is taken by the fabric within
+       four ``fabric_clk`` edges (10 ns). CORE_RESET reads 0 again no
+       earlier than two ``fabric_clk`` edges after the third ``core_clk``
+       edge after the pin rises, that is L + 2 x 0.941 ns + 5 ns after the
+       fall, so the take comes while CORE_RESET is 1 or before it reads 1
+       when L > 10 ns + 0.941 ns - 2 x 0.941 ns - 5 ns = 4.06 ns. The
+       pulse gives the core registers, the gated registers and the
+       partitions (which register ``rst_n`` once) at least two reset
+       edges.
    * - ``fabric_rst_n``
      - 2.5 ns
      - One fabric period. The internal reset is then active for at least two
@@ -1206,15 +1227,44 @@ as stale, acknowledges it without effect, and takes requests again once it
 has seen the request at 0. The fabric withdraws its START and SCAN_LOAD
 requests while it sees CORE_RESET.
 
+A sender must not raise a request while an acknowledge of a request that it
+withdrew can still arrive, since that acknowledge would close the new
+request, and the handshake would then run one request out of step. Each
+sender meets this rule as follows:
+
+* The core's status sender does not withdraw its request at a core reset.
+  The request stays up until its acknowledge arrives, and the message stays
+  as it was. The request is dropped only while the core sees the fabric in
+  reset too, since the fabric's receiver then holds no acknowledge. The
+  receiver can still take that request as stale at its first edge out of
+  reset, the edge at which ``fabric_resetting`` falls, so the core takes no
+  snapshot until it has read ``fabric_resetting`` at 0 at two edges. By
+  then such an acknowledge reads 1 in the core.
+* The fabric withdraws START and SCAN_LOAD while it sees CORE_RESET. A core
+  receiver that leaves reset before it sees the withdrawal acknowledges the
+  request as stale at its first edge, the edge at which ``core_resetting``
+  falls, so that acknowledge reads 1 in the fabric at most one cycle after
+  CORE_RESET reads 0. START and SCAN_LOAD writes are refused until then,
+  and a sender whose synchronized acknowledge is 1 counts as active, so no
+  new request goes up before the acknowledge has fallen.
+* A fabric reset drops START and SCAN_LOAD at its second edge. The core's
+  receiver raises an acknowledge no later than four ``core_clk`` edges
+  after the request rose, one ``fabric_clk`` cycle or more before the
+  drop, and drops it no later than four ``core_clk`` edges after the drop.
+  START and SCAN_LOAD writes are refused in the first cycle after the
+  reset, so the first new request goes up at least four ``fabric_clk``
+  edges after the drop. It reads the acknowledge as sampled two edges
+  earlier, which is after any such acknowledge has ended, since four
+  ``core_clk`` periods are at most two ``fabric_clk`` periods.
+
 The core sends a status snapshot whenever its handshake is idle. The
 message holds SCAN_VALID, MAP_VALID, SCAN_COUNT, both drop counts, LATENCY,
 DONE and DONE_SEQ. DONE is 1 in the first snapshot taken after the last
 result beat. The fabric copies every message while CORE_RESET is 0. It
 copies the fields of a stale status message too, and ignores its DONE. A
-full handshake takes at
-most three edges of each receiving clock for each of its four phases, about
-21 ns, so a change in the core reaches STATUS and the count registers within
-12 ``fabric_clk`` cycles.
+full handshake takes at most three edges of each receiving clock for each
+of its four phases, about 21 ns, so a change in the core reaches STATUS and
+the count registers within 12 ``fabric_clk`` cycles.
 
 The levels have these meanings:
 
