@@ -30,6 +30,25 @@ stage-onehot-proof:
 stage-onehot-proof-self-test:
 	$(PYTHON) tests/proofs/run_stage_onehot.py --self-test
 
+# RESET CROSSING CHECKS
+# The status hold check runs the bench's reset tests with an assertion that
+# no status field changes while the fabric can take it. The enable check
+# finds registers without reset whose inputs read an internal reset level
+# that is not registered first.
+.PHONY: reset-enables reset-enables-self-test status-hold status-hold-self-test
+
+reset-enables:
+	$(PYTHON) tests/reset_crossing/check_reset_enables.py
+
+reset-enables-self-test:
+	$(PYTHON) tests/reset_crossing/check_reset_enables.py --self-test
+
+status-hold:
+	$(PYTHON) tests/reset_crossing/run_status_hold.py
+
+status-hold-self-test:
+	$(PYTHON) tests/reset_crossing/run_status_hold.py --self-test
+
 # PIN REPAIR CHECK
 # The pin-reach check of the top's pin repair stage runs on a copy of a
 # routed partition with SRAMs, once as routed, where it must pass, and once
@@ -74,7 +93,7 @@ CHECKS_OUT ?= build/checks
 FLAT_JOBS ?= 2
 FLAT_THREADS ?= 2
 FLAT_ARGS ?=
-OWN_CHECKS := four-state $(addprefix scan-shift-,$(CHECK_LEVELS)) stage-onehot-proof flat-timing clock-skew slvt-share ir-split $(addprefix floorplan-final-,$(CHECK_LEVELS))
+OWN_CHECKS := four-state reset-enables status-hold $(addprefix scan-shift-,$(CHECK_LEVELS)) stage-onehot-proof flat-timing clock-skew slvt-share ir-split $(addprefix floorplan-final-,$(CHECK_LEVELS))
 
 .PHONY: own-checks own-checks-self-test $(OWN_CHECKS)
 
@@ -110,4 +129,6 @@ own-checks-self-test:
 	$(ODB_PYTHON) tests/check_revision_b_bad_input.py
 	$(PYTHON) tests/revision_cost_bad_input.py
 	$(PYTHON) tests/proofs/run_stage_onehot.py --self-test
+	$(PYTHON) tests/reset_crossing/check_reset_enables.py --self-test
+	$(PYTHON) tests/reset_crossing/run_status_hold.py --self-test
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) pin-repair-self-test

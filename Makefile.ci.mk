@@ -22,10 +22,10 @@ CI_ENGINE_NETLIST ?= build/ndt_engine/1_2_yosys.v
 # Three groups run side by side: the lane's flow with the checks on its
 # placed database, the bench with coverage and mutants, and the short
 # steps. The steps of a group run in turn.
-CI_SIDE_STEPS := ci-lock ci-model ci-proof ci-early-ndt_frontend ci-early-ndt_engine
+CI_SIDE_STEPS := ci-lock ci-model ci-proof ci-reset-checks ci-early-ndt_frontend ci-early-ndt_engine
 CI_STEPS := ci-lock ci-bench ci-lane-place \
 	ci-early-ndt_lane ci-early-ndt_frontend ci-early-ndt_engine \
-	ci-floorplan-ndt_lane ci-model ci-proof
+	ci-floorplan-ndt_lane ci-model ci-proof ci-reset-checks
 CI_LOGS = $(CI_OUT)/logs
 
 .PHONY: ci $(CI_STEPS)
@@ -113,3 +113,9 @@ ci-model:
 
 ci-proof:
 	python3 tests/proofs/run_stage_onehot.py
+
+ci-reset-checks:
+	python3 tests/reset_crossing/check_reset_enables.py
+	python3 tests/reset_crossing/check_reset_enables.py --self-test
+	python3 tests/reset_crossing/run_status_hold.py --out $(CI_OUT)/status_hold
+	python3 tests/reset_crossing/run_status_hold.py --self-test --out $(CI_OUT)/status_hold_self_test

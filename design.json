@@ -87,7 +87,9 @@
       "+test=core_reset_stream",
       "+test=core_reset_iteration",
       "+test=fabric_reset",
-      "+test=reset_together"
+      "+test=reset_together",
+      "+test=core_reset_ready",
+      "+test=status_reset"
     ]
   },
   "spec": "doc/specification.rst",

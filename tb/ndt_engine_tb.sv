@@ -180,27 +180,80 @@ module ndt_engine_tb;
   );
 
   // CLOCKS
+  // Each clock starts low and rises after its low time, the fabric clock
+  // fabric_phase_ns later. A test chooses its periods and phase before the clocks
+  // start, and may stop them and start them again while the engine is idle.
+  real fabric_phase_ns = 0.37;
+  bit  clocks_running = 1'b0;
+  bit  core_clock_stopped = 1'b1;
+  bit  fabric_clock_stopped = 1'b1;
+
+  function automatic int picoseconds(input real ns);
+    return int'($floor(ns * 1000.0 + 0.5));
+  endfunction
+
+  function automatic int high_picoseconds(input real period_ns);
+    return (picoseconds(period_ns) + 1) / 2;
+  endfunction
+
+  function automatic int low_picoseconds(input real period_ns);
+    return picoseconds(period_ns) - high_picoseconds(period_ns);
+  endfunction
+
   initial begin : core_clock
     real high_ns;
     real low_ns;
-    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
-      core_period_ns = 0.941;
-    end
-    high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
-    low_ns = core_period_ns - high_ns;
     forever begin
-      #(low_ns) core_clk = 1'b1;
-      #(high_ns) core_clk = 1'b0;
+      wait (clocks_running);
+      core_clock_stopped = 1'b0;
+      high_ns = high_picoseconds(core_period_ns) / 1000.0;
+      low_ns = low_picoseconds(core_period_ns) / 1000.0;
+      while (clocks_running) begin
+        #(low_ns) core_clk = 1'b1;
+        #(high_ns) core_clk = 1'b0;
+      end
+      core_clock_stopped = 1'b1;
     end
   end
 
   initial begin : fabric_clock
-    #(0.37);
+    real high_ns;
+    real low_ns;
     forever begin
-      #(fabric_period_ns / 2.0) fabric_clk = 1'b1;
-      #(fabric_period_ns / 2.0) fabric_clk = 1'b0;
+      wait (clocks_running);
+      fabric_clock_stopped = 1'b0;
+      high_ns = high_picoseconds(fabric_period_ns) / 1000.0;
+      low_ns = low_picoseconds(fabric_period_ns) / 1000.0;
+      if (fabric_phase_ns > 0.0) begin
+        #(fabric_phase_ns);
+      end
+      while (clocks_running) begin
+        #(low_ns) fabric_clk = 1'b1;
+        #(high_ns) fabric_clk = 1'b0;
+      end
+      fabric_clock_stopped = 1'b1;
     end
   end
+
+  // Periods whose rising edges meet, with the first fabric edge on a core edge
+  function automatic void choose_coinciding_clocks(input real core_ns, input real fabric_ns);
+    int core_rise_ps;
+    core_period_ns = core_ns;
+    fabric_period_ns = fabric_ns;
+    core_rise_ps = low_picoseconds(core_ns);
+    while (core_rise_ps < low_picoseconds(fabric_ns)) begin
+      core_rise_ps += picoseconds(core_ns);
+    end
+    fabric_phase_ns = (core_rise_ps - low_picoseconds(fabric_ns)) / 1000.0;
+  endfunction
+
+  // Both clocks stop low after their current cycle and start again together
+  task automatic restart_clocks(input real core_ns, input real fabric_ns);
+    clocks_running = 1'b0;
+    wait (core_clock_stopped && fabric_clock_stopped);
+    choose_coinciding_clocks(core_ns, fabric_ns);
+    clocks_running = 1'b1;
+  endtask
 
   longint core_cycle = 0;
   longint fabric_cycle = 0;
@@ -445,6 +498,7 @@ module ndt_engine_tb;
 
   logic [RESULT_BEATS*64-1:0] packets [$];
   longint       packet_end_cycle [$];
+  longint       packet_end_fabric_cycle [$];
   realtime      packet_end_time [$];
   longint       packet_end_vox_taken [$];       // stream counts when the last beat was taken
   longint       packet_end_map_taken [$];
@@ -521,6 +575,7 @@ module ndt_engine_tb;
           end else begin
             packets.push_back(open_packet);
             packet_end_cycle.push_back(core_cycle);
+            packet_end_fabric_cycle.push_back(fabric_cycle);
             packet_end_time.push_back(edge_time);
             packet_end_vox_taken.push_back(vox_taken);
             packet_end_map_taken.push_back(map_taken);
@@ -1835,12 +1890,21 @@ module ndt_engine_tb;
     add_scenario("core reset in the middle of three hits", 1, 0, RESET_CORE, AT_FABRIC_CYCLE, middle_of(1), 0.0);
   endtask
 
-  // A write whose address phase or data phase meets a fabric reset, at start_ns after a fabric edge
-  task automatic write_into_fabric_reset(input string what, input real start_ns, input bit expect_error);
+  function automatic string response_name(input bit error);
+    return error ? "ERROR" : "OKAY";
+  endfunction
+
+  // A transfer to pose or constant register index whose address phase or wait cycle meets a fabric
+  // reset, at start_ns after a fabric edge
+  task automatic transfer_into_fabric_reset(input string what, input real start_ns, input bit write, input int index,
+                                            input logic [31:0] data, input bit expect_error);
+    logic [11:0] address;
+    logic [31:0] kept;
+    logic [31:0] read_data;
     logic [31:0] value;
     bit error;
-    logic [31:0] written;
-    written = ~case_registers[0][0];
+    address = ADDRESS_POSE + 12'(4 * index);
+    kept = case_registers[0][index] & pose_mask(index);
     @(posedge fabric_clk);
     fork
       begin
@@ -1848,25 +1912,30 @@ module ndt_engine_tb;
         #(FABRIC_RESET_MIN_NS) fabric_rst_n = 1'b1;
       end
     join_none
-    queue_transfer(1'b1, ADDRESS_T_X, written, 3'd2);
+    queue_transfer(write, address, write ? data : 32'h0, 3'd2);
     ahb_run(1'b1);
     error = transfer_error[0];
+    read_data = transfer_read[0];
     wait (fabric_rst_n);
     settle_after_reset(what, RESET_FABRIC);
-    bus_read(ADDRESS_T_X, value);
-    if (expect_error && !error) begin
-      fail($sformatf("%s: got OKAY, expected ERROR", what));
+    bus_read(address, value);
+
+    if (expect_error != error) begin
+      fail($sformatf("%s: got %s, expected %s", what, response_name(error), response_name(expect_error)));
     end
-    if (!expect_error && error) begin
-      fail($sformatf("%s: got ERROR, expected OKAY", what));
+    if (write && !error && value != (data & pose_mask(index))) begin
+      fail($sformatf("%s: answered OKAY, but %03h reads %08h, written %08h", what, address, value, data & pose_mask(index)));
     end
-    if (!error && value != (written & pose_mask(0))) begin
-      fail($sformatf("%s: answered OKAY, but T_X reads %08h", what, value));
+    if ((!write || error) && value != kept) begin
+      fail($sformatf("%s: answered %s, but %03h reads %08h, held %08h", what, response_name(error), address, value, kept));
     end
-    if (error && value != (case_registers[0][0] & pose_mask(0))) begin
-      fail($sformatf("%s: answered ERROR, but T_X reads %08h", what, value));
+    if (!write && !error && read_data != kept) begin
+      fail($sformatf("%s: answered OKAY with %08h, but %03h holds %08h", what, read_data, address, kept));
     end
-    bus_write(ADDRESS_T_X, case_registers[0][0]);
+
+    if (write && !error) begin
+      bus_write(address, case_registers[0][index]);
+    end
   endtask
 
   // A write placed in the first fabric cycle after the pin rises
@@ -1888,7 +1957,7 @@ module ndt_engine_tb;
     settle_after_reset(what, RESET_FABRIC);
     bus_read(ADDRESS_T_Y, value);
     if (expect_error != error) begin
-      fail($sformatf("%s: got %s, expected %s", what, error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+      fail($sformatf("%s: got %s, expected %s", what, response_name(error), response_name(expect_error)));
     end
     if (!error && value != (written & pose_mask(1))) begin
       fail($sformatf("%s: answered OKAY, but T_Y reads %08h", what, value));
@@ -1910,9 +1979,13 @@ module ndt_engine_tb;
     power_up_reset();
     program_pose(0);
 
-    // AHB TRANSFERS MET BY A FABRIC RESET
-    write_into_fabric_reset("write whose address phase meets a fabric reset", 0.2, 1'b1);
-    write_into_fabric_reset("write whose data phase meets a fabric reset", fabric_period_ns + 0.2, 1'b1);
+    // AHB TRANSFERS AROUND FABRIC RESETS
+    transfer_into_fabric_reset("write whose address phase meets a fabric reset", 0.2, 1'b1, 0, ~case_registers[0][0], 1'b1);
+    transfer_into_fabric_reset("write whose wait cycle meets a fabric reset", fabric_period_ns + 0.2, 1'b1, 0,
+                               ~case_registers[0][0], 1'b0);
+    transfer_into_fabric_reset("read whose wait cycle meets a fabric reset", fabric_period_ns + 0.2, 1'b0, 1, 32'h0, 1'b0);
+    transfer_into_fabric_reset("refused VOXEL_SHIFT write whose wait cycle meets a fabric reset", fabric_period_ns + 0.2,
+                               1'b1, 10, 32'h3, 1'b1);
     fork
       begin
         fabric_rst_n = 1'b0;
@@ -2050,15 +2123,353 @@ module ndt_engine_tb;
     add_scenario("both resets after the last result beat", 0, 0, RESET_BOTH, AT_RESULT_BEAT, 1000 * (RESULT_BEATS - 1) + 3, 0.0);
   endtask
 
+  // READY THROUGH A CORE RESET
+  // A stream's ready must be 0 at every core_clk edge from the fall of core_rst_n
+  // to the second edge after it rises, while the internal reset still holds the buffer.
+  localparam int SHORT_SCAN = 16;
+  localparam int STRAY_BEATS = 3;
+  localparam int HELD_IN_PACKET = 0;              // beat N of a packet, beat 0 opening it
+  localparam int HELD_STRAY = 1;                  // beat N of stray beats outside a packet
+  localparam int HELD_AFTER_STRAY = 2;            // first beat of a packet, after two stray beats
+
+  bit    ready_watch = 1'b0;
+  string ready_what = "";
+  int    edges_since_release = 2;
+  int    ready_reset_edge = 0;
+  int    ready_placements = 0;
+
+  always @(negedge core_rst_n) begin
+    edges_since_release = 0;
+    ready_reset_edge = 0;
+  end
+
+  always @(posedge core_clk) begin : ready_watcher
+    string when;
+    string taken;
+    if (ready_watch && (!core_rst_n || edges_since_release < 2)) begin
+      ready_reset_edge++;
+      when = $sformatf("core_clk edge %0d of the core reset, %0.3f ns after core_rst_n fell", ready_reset_edge,
+                       $realtime - core_reset_time);
+      if (core_rst_n) begin
+        when = {when, " and after it rose"};
+      end
+      taken = ", so the beat on the port was taken";
+      if (map_ready) begin
+        fail($sformatf("%s: map_ready 1 at %s%s", ready_what, when, map_valid ? taken : ""));
+      end
+      if (vox_ready) begin
+        fail($sformatf("%s: vox_ready 1 at %s%s", ready_what, when, vox_valid ? taken : ""));
+      end
+    end
+    if (core_rst_n && edges_since_release < 2) begin
+      edges_since_release++;
+    end
+  end
+
+  task automatic push_beat(input bit scan, input bit first, input bit last, input int index);
+    if (scan) begin
+      vox_queue.push_back({first, last, scan_records[0][index]});
+    end else begin
+      map_queue.push_back({first, last, map_beats[0][index]});
+    end
+  endtask
+
+  // Waits for beat held of the queued beats to meet ready 1, resets the core fall_ns
+  // after that edge, then checks that the beat waited and what the engine holds
+  task automatic ready_through_reset(input bit scan, input int layout, input int beats, input int held, input real fall_ns);
+    string what;
+    string stream;
+    longint taken_before;
+    longint taken_at_fall;
+    int waited;
+    int dropped;
+    bit stored;
+    logic [31:0] status;
+    logic [31:0] drops;
+    case (layout)
+      HELD_IN_PACKET: what = $sformatf("beat %0d of a %0d-beat packet", held, beats);
+      HELD_STRAY: what = $sformatf("stray beat %0d outside a packet", held);
+      default: what = "first beat of a packet after stray beats";
+    endcase
+    stream = "refill";
+    if (scan) begin
+      stream = "scan";
+    end
+    what = $sformatf("%s reset %0.2f ns after an edge, %s on the port", stream, fall_ns, what);
+    ready_what = what;
+    stored = (layout == HELD_IN_PACKET && held == 0) || layout == HELD_AFTER_STRAY;
+    dropped = layout == HELD_STRAY ? STRAY_BEATS - held : stored ? 0 : beats - held;
+
+    // BEATS ON THE PORT
+    if (scan) begin
+      arm_scan_load();
+    end
+    if (layout != HELD_IN_PACKET) begin
+      for (int i = 0; i < (layout == HELD_STRAY ? STRAY_BEATS : 2); i++) begin
+        push_beat(scan, 1'b0, 1'b0, i);
+      end
+    end
+    if (layout != HELD_STRAY) begin
+      for (int i = 0; i < beats; i++) begin
+        push_beat(scan, i == 0, i == beats - 1, i);
+      end
+    end
+    taken_before = scan ? vox_taken : map_taken;
+    waited = 0;
+    step_core();
+    while (waited < 8 * MAP_BEATS && !(scan ? vox_taken - taken_before == held && vox_valid && vox_ready
+                                            : map_taken - taken_before == held && map_valid && map_ready)) begin
+      step_core();
+      waited++;
+    end
+    if (waited >= 8 * MAP_BEATS) begin
+      fail({what, ": the beat never met ready 1"});
+    end
+
+    // RESET
+    #(fall_ns - 0.05);
+    taken_at_fall = scan ? vox_taken : map_taken;
+    ready_watch = 1'b1;
+    reset_pulse(RESET_CORE);
+    settle_after_reset(what, RESET_CORE);
+    ready_watch = 1'b0;
+    ready_placements++;
+
+    // STATE AFTER THE RESET
+    expect_status({what, ": after the reset"}, 32'h7F, 32'h0);
+    expect_register({what, ": after the reset"}, ADDRESS_SCAN_COUNT, 32'h0);
+    expect_register({what, ": after the reset"}, ADDRESS_LATENCY, 32'h0);
+    if (scan) begin
+      expect_register({what, ": after the reset"}, ADDRESS_DROP_COUNT, 32'h0);
+      if (vox_taken != taken_at_fall || !vox_valid) begin
+        fail({what, ": the held beat left the port before SCAN_LOAD was armed again"});
+      end
+      arm_scan_load();
+    end
+
+    // HELD BEAT AND THE REST
+    if (scan) begin
+      wait_vox_drained(what, 8 * SCAN_CAPACITY);
+      if (layout != HELD_STRAY) begin
+        wait_status({what, ": last beat"}, 32'h1 << STATUS_SCAN_LOAD, 32'h0, 100, status);
+      end
+    end else begin
+      wait_map_drained(what, 8 * MAP_BEATS);
+      if (stored) begin
+        wait_status({what, ": refill"}, 32'h1 << STATUS_MAP_VALID, 32'h1 << STATUS_MAP_VALID, 100, status);
+      end
+    end
+    fabric_cycles(STATUS_DELAY);
+    bus_read(ADDRESS_DROP_COUNT, drops);
+    expect_equal({what, ": beats counted in DROP_COUNT"}, scan ? drops[15:0] : drops[31:16], dropped);
+    expect_equal({what, ": other stream's DROP_COUNT"}, scan ? drops[31:16] : drops[15:0], 0);
+    if (scan) begin
+      expect_status({what, ": SCAN_VALID"}, 32'h1 << STATUS_SCAN_VALID, 32'(stored) << STATUS_SCAN_VALID);
+      expect_register({what, ": SCAN_COUNT"}, ADDRESS_SCAN_COUNT, stored ? beats : 0);
+    end else begin
+      expect_status({what, ": MAP_VALID"}, 32'h1 << STATUS_MAP_VALID, 32'(stored) << STATUS_MAP_VALID);
+    end
+
+    // NEXT SCAN PACKET
+    if (scan && !stored) begin
+      arm_scan_load();
+      queue_scan(0, 0, SHORT_SCAN, 1'b1, 1'b1);
+      wait_vox_drained({what, ": next packet"}, 8 * SHORT_SCAN + 400);
+      wait_status({what, ": next packet"}, (32'h1 << STATUS_SCAN_LOAD) | (32'h1 << STATUS_SCAN_VALID),
+                  32'h1 << STATUS_SCAN_VALID, 100, status);
+      expect_register({what, ": next packet"}, ADDRESS_SCAN_COUNT, SHORT_SCAN);
+    end
+  endtask
+
+  task automatic test_core_reset_ready();
+    int  layouts [12];
+    int  held [12];
+    real fall [12];
+    load_case(0, "workload");
+    power_up_reset();
+
+    // REFILL
+    layouts = '{HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET,
+                HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET, HELD_STRAY, HELD_STRAY, HELD_AFTER_STRAY};
+    held = '{0, 1, 2, 5, 100, 511, 512, 700, 1023, 0, 2, 2};
+    fall = '{0.3, 0.3, 0.1, 0.85, 0.5, 0.3, 0.64, 0.15, 0.3, 0.3, 0.7, 0.85};
+    for (int i = 0; i < 12; i++) begin
+      ready_through_reset(1'b0, layouts[i], MAP_BEATS, held[i], fall[i]);
+    end
+
+    // SCAN WITH SCAN_LOAD ARMED
+    layouts = '{HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET, HELD_IN_PACKET,
+                HELD_IN_PACKET, HELD_STRAY, HELD_STRAY, HELD_STRAY, HELD_AFTER_STRAY, HELD_IN_PACKET};
+    held = '{0, 1, 2, 7, 14, 15, 9, 0, 1, 2, 2, 1000};
+    fall = '{0.3, 0.3, 0.1, 0.6, 0.85, 0.3, 0.45, 0.3, 0.5, 0.15, 0.7, 0.3};
+    for (int i = 0; i < 12; i++) begin
+      ready_through_reset(1'b1, layouts[i], i == 11 ? SCAN_CAPACITY : SHORT_SCAN, held[i], fall[i]);
+    end
+    $display("core reset ready: %0d reset placements with a beat held on the port", ready_placements);
+  endtask
+
+  // STATUS THROUGH A CORE RESET
+  // Core resets swept past a rising edge common to both clocks, each followed by
+  // an empty result, whose DONE must come within DONE_WINDOW fabric cycles.
+  localparam int  SWEEP_POSITIONS = 120;
+  localparam real SWEEP_STEP_NS = 0.1;
+  localparam int  SWEEP_STRIDE = 37;              // coprime to SWEEP_POSITIONS
+  localparam int  START_DELAYS = 6;               // fabric cycles, 0 to 5
+  localparam int  DONE_WINDOW = 12;
+  localparam int  STATUS_READS = 8;
+
+  realtime core_rise_time = 0.0;
+  realtime fabric_rise_time = 0.0;
+  longint  irq_rise_fabric_cycle = -1;
+  int      status_positions = 0;
+  bit      status_start_open = 1'b0;          // the last START ended in no DONE
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+  always @(posedge fabric_clk) fabric_rise_time = $realtime;
+
+  // ahb_irq rises one fabric cycle after DONE
+  always @(posedge ahb_irq) begin : irq_timer
+    #(0.01);
+    irq_rise_fabric_cycle = fabric_cycle;
+  end
+
+  // Returns 10 ps after a fabric_clk edge on which core_clk rises too
+  task automatic wait_common_edge(input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      #(0.01);
+      waited++;
+    end while (core_rise_time != fabric_rise_time && waited < 8);
+    if (core_rise_time != fabric_rise_time) begin
+      fail($sformatf("%s: no core_clk edge on a fabric_clk edge in %0d cycles", what, waited));
+    end
+  endtask
+
+  task automatic status_after_reset(input string what, input real offset_ns, input int start_delay);
+    logic [31:0] status;
+    logic [31:0] due;
+    logic [31:0] unused;
+    bit error;
+    bit done;
+    bit out_of_order;
+    int seq;
+    int packets_before;
+    int reads;
+    longint edges;
+
+    // RESET AT THE POSITION
+    wait_common_edge(what);
+    #(offset_ns - 0.01);
+    reset_pulse(RESET_CORE);
+    settle_after_reset(what, RESET_CORE);
+    // A START left open by the position before is aborted by this reset
+    expect_status({what, ": after the reset"}, 32'h7F, 32'(status_start_open) << STATUS_ABORTED);
+    if (status_start_open) begin
+      bus_write(ADDRESS_STATUS, 32'h1 << STATUS_ABORTED);
+    end
+    status_positions++;
+
+    // EMPTY RESULT
+    fabric_cycles(start_delay);
+    seq = take_sequence();
+    due = (32'(seq) << 8) | (32'h1 << STATUS_DONE);
+    packets_before = packets.size();
+    irq_rise_fabric_cycle = -1;
+    write_start(seq, error);
+    if (error) begin
+      fail($sformatf("%s: START %0d got ERROR", what, seq));
+    end
+
+    // STATUS UNTIL DONE, READ BACK TO BACK
+    done = 1'b0;
+    out_of_order = 1'b0;
+    reads = 0;
+    while (!done && !error && reads < 6 * STATUS_READS) begin
+      for (int i = 0; i < STATUS_READS; i++) begin
+        queue_transfer(1'b0, ADDRESS_STATUS, 32'h0, 3'd2);
+      end
+      ahb_run(1'b0);
+      for (int i = 0; i < STATUS_READS; i++) begin
+        status = transfer_read[i];
+        reads++;
+        if (transfer_error[i]) begin
+          fail($sformatf("%s: read %0d of STATUS got ERROR", what, reads));
+        end else if ((status[STATUS_BUSY] == status[STATUS_DONE] || status[STATUS_ABORTED]) && !out_of_order) begin
+          fail($sformatf("%s: read %0d of STATUS after START %0d is %s, expected exactly one of BUSY and DONE", what, reads, seq,
+                         status_text(status)));
+          out_of_order = 1'b1;
+        end else if (status[STATUS_DONE] && !done) begin
+          if ((status & STATUS_FIELDS) != due) begin
+            fail($sformatf("%s: STATUS reads %08h where %08h was due for START SEQ %02h", what, status, due, seq));
+          end
+          done = 1'b1;
+        end
+      end
+    end
+    if (!done && !error) begin
+      fail($sformatf("%s: STATUS reads %08h (%s) %0d reads after START, where %08h was due for START SEQ %02h", what, status,
+                     status_text(status), reads, due, seq));
+    end
+    status_start_open = !done && !error;
+
+    // DONE AGAINST THE LAST RESULT BEAT
+    wait_packets(what, packets_before + 1, 200);
+    if (packets.size() > packets_before) begin
+      check_packet(what, packets_before, 0, seq, 1'b1);
+      if (done && irq_rise_fabric_cycle < 0) begin
+        fail({what, ": ahb_irq did not rise with DONE"});
+      end else if (done) begin
+        edges = irq_rise_fabric_cycle - packet_end_fabric_cycle[packets_before] - 1;
+        if (edges < 1 || edges > DONE_WINDOW) begin
+          fail($sformatf("%s: DONE set at fabric_clk edge %0d after the last result beat, expected 1 to %0d", what, edges,
+                         DONE_WINDOW));
+        end
+      end
+    end
+    packets_checked = packets.size();
+
+    // NEXT WRITES
+    bus_access(1'b1, ADDRESS_T_X, 32'(seq), 3'd2, unused, error);
+    if (error) begin
+      fail({what, ": write of T_X after the result got ERROR"});
+    end
+    clear_done(what);
+  endtask
+
+  // Each reset restarts the status handshake at a point set by its own phase, so the
+  // positions are taken in a stride, each reset meeting a handshake restarted at a
+  // distant phase. START waits a few fabric cycles more at each step, so that the
+  // last result beat meets the handshake at different points.
+  task automatic sweep_status_resets(input string clocks);
+    real offset_ns;
+    for (int step = 0; step < SWEEP_POSITIONS; step++) begin
+      offset_ns = 0.05 + SWEEP_STEP_NS * ((step * SWEEP_STRIDE) % SWEEP_POSITIONS);
+      status_after_reset($sformatf("%s clocks, core reset %0.2f ns after a common edge", clocks, offset_ns), offset_ns,
+                         step % START_DELAYS);
+    end
+  endtask
+
+  task automatic test_status_reset();
+    power_up_reset();
+    enable_interrupts(IRQ_DONE);
+    sweep_status_resets("1.0/2.5 ns");
+    restart_clocks(0.941, 2.823);
+    fabric_cycles(4);
+    sweep_status_resets("0.941/2.823 ns");
+    $display("status reset: %0d core reset positions, each followed by an empty result", status_positions);
+  endtask
+
   // MAIN
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
 
   initial begin : main
-    string tests [10];
+    string tests [12];
     bit known;
     tests = '{"workload", "single_pair", "three_hits", "index_stress", "cases", "host", "core_reset_stream",
-              "core_reset_iteration", "fabric_reset", "reset_together"};
+              "core_reset_iteration", "fabric_reset", "reset_together", "core_reset_ready", "status_reset"};
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2068,6 +2479,13 @@ module ndt_engine_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.941;
     end
+
+    // CLOCKS OF THE TEST
+    if (test_name == "status_reset") begin
+      choose_coinciding_clocks(1.0, 2.5);
+    end
+    clocks_running = 1'b1;
+
     known = 1'b0;
     foreach (tests[i]) begin
       known |= tests[i] == test_name;
@@ -2166,6 +2584,22 @@ module ndt_engine_tb;
     wait (test_started);
     if (test_name == "reset_together") begin
       test_reset_together();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : core_reset_ready_run
+    wait (test_started);
+    if (test_name == "core_reset_ready") begin
+      test_core_reset_ready();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : status_reset_run
+    wait (test_started);
+    if (test_name == "status_reset") begin
+      test_status_reset();
       test_finished = 1'b1;
     end
   end
