@@ -17,8 +17,9 @@ puts "scan_replace: $gates clock gates moved to LVT"
 # SCAN FLOPS
 # Each DFFHQN becomes the SDFH of the same drive and flavour, under the same
 # name, with SE on scan_en. The partitions and the scan buffer are left
-# alone. The flops of the reset synchronizers have an asynchronous reset,
-# for which the kit has no scan flop, so they stay off the chains.
+# alone. The flops of the reset synchronizers and the ready registers of the
+# two stream buffers have an asynchronous reset, for which the kit has no
+# scan flop, so they stay off the chains.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops 0
 set kept {}
@@ -52,8 +53,8 @@ foreach inst [$block getInsts] {
     incr flops
 }
 foreach name $kept {
-    if {![string match u_*_reset_sync/* $name]} {
-        error "scan_replace: $name has an asynchronous reset but is no reset synchronizer"
+    if {![string match u_*_reset_sync/* $name] && ![string match u_*_buffer/in_ready* $name]} {
+        error "scan_replace: $name has an asynchronous reset but is no reset synchronizer or stream ready"
     }
 }
-puts "scan_replace: $flops flops replaced by scan flops, [llength $kept] reset synchronizer flops kept"
+puts "scan_replace: $flops flops replaced by scan flops, [llength $kept] flops with an asynchronous reset kept"

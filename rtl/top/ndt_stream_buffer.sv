@@ -19,6 +19,7 @@ module ndt_stream_buffer (
 
   logic         gated_clk;
   logic         gate_enable;
+  logic         resetting;
   logic         incoming;
   logic         load_from_port;
   logic         load_from_skid;
@@ -29,12 +30,18 @@ module ndt_stream_buffer (
   logic [255:0] skid_data;
 
   // CLOCK GATE
+  // The gate is forced open by a registered copy of the reset level, so that the asynchronous
+  // assertion never reaches the latch of the gate inside its setup window.
   assign gate_enable = in_ready | head_valid | skid_valid;
+
+  always_ff @(posedge clk) begin
+    resetting <= !rst_n;
+  end
 
   ndt_clock_gate u_clock_gate (
     .clk        (clk),
     .enable     (gate_enable),
-    .force_open (!rst_n),
+    .force_open (resetting),
     .test_mode  (test_mode),
     .gated_clk  (gated_clk)
   );
@@ -87,7 +94,9 @@ module ndt_stream_buffer (
   end
 
   // READY
-  always_ff @(posedge clk) begin
+  // Cleared asynchronously, so that ready is 0 from the assertion of the reset and no beat is taken
+  // at the first edge of the reset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin

@@ -9,10 +9,10 @@ from run_scan_shift import Failure
 LEVEL = "ndt_engine"
 OWN_CHAINS = range(20, 25)
 
-# The reset synchronizers' flops have an asynchronous reset, for which the
-# kit has no scan flop, so they are the only flops that may stay off the
-# chains.
-OFF_CHAIN = re.compile(r"^u_(core|fabric)_reset_sync/stage[12]\S*$")
+# The reset synchronizers' flops and the stream buffers' ready registers
+# have an asynchronous reset, for which the kit has no scan flop, so they
+# are the only flops that may stay off the chains.
+OFF_CHAIN = re.compile(r"^(u_(core|fabric)_reset_sync/stage[12]|u_(vox|map)_buffer/in_ready)\S*$")
 OFF_CHAIN_CELL = re.compile(r"^DFFASRHQN")
 FIRST_STAGE = re.compile(r"_sync/stage1")
 
