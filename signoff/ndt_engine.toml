@@ -129,7 +129,7 @@ reason = "the pose and constants are held while START is open and copied by the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_crossing.message_done", "u_core_crossing.message_done_sequence", "u_core_crossing.message_scan_present", "u_core_crossing.message_map_present", "u_core_crossing.message_scan_count", "u_core_crossing.message_scan_drops", "u_core_crossing.message_map_drops", "u_core_crossing.message_latency"]
-reason = "the status snapshot is held while its request is open and copied by the fabric when it takes the synchronized request"
+reason = "the status snapshot loads only while its handshake is idle and no request withdrawn by a reset can still be taken, so it is held whenever the fabric can take it, and the fabric copies it when it takes the synchronized request"
 
 [[crossing]]
 scheme = "static"

@@ -70,6 +70,9 @@ module ndt_core_crossing (
 );
 
   logic message_acknowledge_sync;
+  logic fabric_resetting_delayed;
+  logic fabric_resetting_cleared;
+  logic withdrawn;
   logic snapshot;
   logic message_close;
   logic captured_done;
@@ -129,16 +132,32 @@ module ndt_core_crossing (
   // STATUS MESSAGE
   // A snapshot is sent whenever the handshake is idle. DONE rides in the first snapshot taken in the
   // report state, and the end of a scan packet keeps SCAN_LOAD up until a snapshot after it is acknowledged.
-  assign snapshot      = !message_request & !message_acknowledge_sync;
+  // The core reset acts here one edge late, through core_resetting, and lets an open request close on its
+  // own acknowledge, so that no acknowledge of a withdrawn request can close a later one. Only with the
+  // fabric in reset too is the request dropped, and no snapshot follows until fabric_resetting has read 0
+  // twice, by when a stale acknowledge from the fabric's first edge out of reset is seen.
+  assign fabric_resetting_cleared = !fabric_resetting_sync & !fabric_resetting_delayed;
+  assign snapshot      = !message_request & !message_acknowledge_sync & !withdrawn;
   assign message_close = message_request & message_acknowledge_sync;
   assign done_reported = message_close & captured_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      message_request <= 1'b0;
-      captured_done   <= 1'b0;
-      report_dirty    <= 1'b0;
-      report_sent     <= 1'b0;
+    fabric_resetting_delayed <= fabric_resetting_sync;
+    if (core_resetting & fabric_resetting_sync) begin
+      withdrawn <= 1'b1;
+    end else if (fabric_resetting_cleared) begin
+      withdrawn <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_resetting) begin
+      if (fabric_resetting_sync | message_close) begin
+        message_request <= 1'b0;
+      end
+      captured_done <= 1'b0;
+      report_dirty  <= 1'b0;
+      report_sent   <= 1'b0;
     end else if (snapshot) begin
       message_request <= 1'b1;
       captured_done   <= done_waiting;
