@@ -70,6 +70,8 @@ module ndt_host_interface (
   logic        transfer_open;
   logic        transfer_open_next;
   logic        error_owed;
+  logic        error_due;
+  logic        committed;            // the transfer in the data phase has taken effect
   logic        accept;
   logic [1:0]  response;
   logic [9:0]  word_address;
@@ -88,6 +90,9 @@ module ndt_host_interface (
   logic [31:0] read_value;
   logic [17:0] pose_word [10];
   logic        core_reset_seen;
+  logic        core_reset_delayed;
+  logic        fabric_resetting_delayed;
+  logic        requests_refused;
   logic        core_busy_sync;
   logic        core_busy_delayed;
   logic        core_armed_sync;
@@ -127,11 +132,19 @@ module ndt_host_interface (
     end
   end
 
-  // A transfer accepted during the reset, or cut by it in its data phase, is answered with ERROR once
-  // the reset ends, so this flag follows the bus through the reset instead of being cleared by it.
+  // A transfer accepted during the reset, or refused as the reset came, is answered with ERROR once the
+  // reset ends, so this flag follows the bus through the reset instead of being cleared by it. It reads
+  // the registered reset level, because the asynchronous assertion must not decide an enable. A transfer
+  // that took effect at the reset's first edge is answered OKAY instead.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_owed <= transfer_open_next;
+    committed <= commit | (committed & !hready);
+  end
+
+  assign error_due = fabric_resetting ? (transfer_open & !committed) : error_owed;
+
+  always_ff @(posedge clk) begin
+    if (fabric_resetting) begin
+      error_owed <= transfer_open & !committed;
     end else if (response == RESPONSE_ERROR_SECOND) begin
       error_owed <= 1'b0;
     end
@@ -143,7 +156,7 @@ module ndt_host_interface (
   assign mapped          = (word_address <= WORD_LATENCY) | select_constant;
   assign start_write     = write_q & (word_address == WORD_CTRL) & hwdata[0];
   assign arm_write       = write_q & (word_address == WORD_CTRL) & hwdata[16];
-  assign start_refused   = busy | core_reset_seen | start_active;
+  assign start_refused   = busy | requests_refused | start_active;
 
   assign decode_error = !word_size
                       | !word_aligned
@@ -151,9 +164,10 @@ module ndt_host_interface (
                       | (write_q & select_constant & busy)
                       | (write_q & (word_address == WORD_VOXEL_SHIFT) & (hwdata[3:0] < 4'd5))
                       | (start_write & start_refused)
-                      | (arm_write & core_reset_seen);
+                      | (arm_write & requests_refused);
 
-  assign commit       = rst_n & (response == RESPONSE_DECODE) & !decode_error;
+  // A transfer commits at the reset's first edge as well, so that the edge writes every bit or none
+  assign commit       = !fabric_resetting & (response == RESPONSE_DECODE) & !decode_error;
   assign write_commit = commit & write_q;
 
   // RESPONSE
@@ -183,7 +197,7 @@ module ndt_host_interface (
           hresp     <= 1'b1;
         end
         default: begin
-          if (error_owed & (response == RESPONSE_IDLE)) begin
+          if (error_due & (response == RESPONSE_IDLE)) begin
             response  <= RESPONSE_ERROR_FIRST;
             hreadyout <= 1'b0;
             hresp     <= 1'b1;
@@ -246,10 +260,9 @@ module ndt_host_interface (
     endcase
   end
 
+  // No reset, so that a read taken at the reset's first edge returns its data once the reset ends
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hrdata <= 32'd0;
-    end else if (commit & !write_q) begin
+    if (commit & !write_q) begin
       hrdata <= read_value;
     end
   end
@@ -294,9 +307,20 @@ module ndt_host_interface (
     .sync_out ({core_reset_seen, core_busy_sync, core_armed_sync})
   );
 
+  // START and SCAN_LOAD are refused for a cycle after CORE_RESET falls and after the fabric reset ends.
+  // By then the acknowledge of a request withdrawn by either reset is seen, and the senders keep the next
+  // request back until it has fallen.
+  always_ff @(posedge clk) begin
+    core_reset_delayed       <= core_reset_seen;
+    fabric_resetting_delayed <= fabric_resetting;
+  end
+
+  assign requests_refused = core_reset_seen | core_reset_delayed | fabric_resetting_delayed;
+
+  // The senders leave the reset's first edge to a write that takes effect there
   ndt_request_sender u_start_sender (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (!fabric_resetting),
     .post        (write_commit & start_write),
     .withdraw    (core_reset_seen),
     .acknowledge (start_acknowledge),
@@ -306,7 +330,7 @@ module ndt_host_interface (
 
   ndt_request_sender u_arm_sender (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (!fabric_resetting),
     .post        (write_commit & arm_write & !scan_load),
     .withdraw    (core_reset_seen),
     .acknowledge (arm_acknowledge),
