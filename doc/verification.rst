@@ -116,9 +116,11 @@ Runs
        discarded by the next header, and the next iteration correct.
      - R5, S5
    * - ``test=fabric_reset``
-     - Writes met by a fabric reset in the address phase, in the data
-       phase and through another slave's ``hready``, and writes in the first
-       cycle after the reset. Fabric resets in each of the first nine
+     - A write met by a fabric reset in its address phase (ERROR, nothing
+       changed), a write, a read and a refused write whose wait cycle the
+       reset meets (OKAY with the value written or read, or ERROR with
+       nothing changed), a write through another slave's ``hready``, and
+       writes in the first cycle after the reset. Fabric resets in each of the first nine
        fabric cycles after a START write at two points of the cycle, across
        the iteration, after the last result beat and after DONE. The
        iteration always finishes with its packet, the pose registers keep
@@ -131,6 +133,24 @@ Runs
        in the result packet, released in both orders. STATUS reads 0 after
        them, with no ABORTED.
      - R5, R8
+   * - ``test=core_reset_ready``
+     - ``core_rst_n`` falls 0.3 ns after an edge while a beat waits on the
+       port with ready at 1: twelve placements of a refill beat, in and
+       outside a packet, and twelve of a scan beat with SCAN_LOAD armed.
+       Ready must be 0 at every edge from the fall until the third edge
+       after the rise, the beat must stay on the port, and DROP_COUNT and
+       the next packet must show that no beat was taken in the reset.
+     -
+   * - ``test=status_reset``
+     - A 5 ns core reset swept through 120 positions 100 ps apart at
+       1.0/2.5 ns clocks whose edges coincide every 5 ns, and again at
+       0.941/2.823 ns. After each, START gives the empty result, and DONE
+       with its DONE_SEQ must be set within 12 fabric cycles of the last
+       result beat, with BUSY falling in the same cycle and no ERROR on the
+       writes that follow. The positions are visited in a stride of 37 with
+       a START delay of 0 to 5 fabric cycles, because an ascending sweep
+       starts each reset at nearly the phase of the one before.
+     -
 
 Figures
 -------
@@ -147,7 +167,7 @@ Results
 -------
 
 Every run passes on the RTL under the sign-off bench check, with these
-simulated times and figures. The ten runs together take about 3.5 s of
+simulated times and figures. The twelve runs together take about 5.5 s of
 simulation.
 
 .. list-table::
@@ -190,6 +210,12 @@ simulation.
    * - ``test=reset_together``
      - 36 us
      - 10 reset points: 1 with the packet complete, 9 cut short
+   * - ``test=core_reset_ready``
+     - 23 us
+     - 24 reset placements
+   * - ``test=status_reset``
+     - 66 us
+     - 240 reset positions
 
 In the sign-off runs of each level with this bench (``signoff run --only
 design,bench,coverage,mutants``), the runs reach 99.6% of the engine's lines
@@ -446,6 +472,43 @@ cannot read all fail it.
    * - self-test, control with ``READ_SPACING`` 3
      - two selects of units 0 and 1 true in cycle 17, reset in cycle 1
 
+Reset crossing checks
+~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of the reset handling need an event inside a setup window, which
+zero-delay simulation cannot show, so they have checks of their own on the
+RTL.
+
+``make status-hold`` (``tests/reset_crossing/run_status_hold.py``) builds
+the bench with Verilator inside a wrapper, ``status_hold_check.sv``, that
+watches the status message through hierarchical references. It runs the
+six reset tests of ``design.json`` and fails when a message field changes
+at a ``core_clk`` edge while ``message_request`` or either stage of the
+fabric's request synchronizer reads 1, unless the fabric's receiver is in
+reset then, or when a field changes within one ``fabric_clk`` period before
+an edge at which the receiver takes the message. A run with no take, a
+failed build or a bench that does not pass fails it. Unknown values are
+left to ``make four-state``, since Verilator has two states.
+
+``make reset-enables`` (``tests/reset_crossing/check_reset_enables.py``)
+reads the top's RTL into Yosys with the partitions and SRAM wrappers as
+black boxes, flattens it and walks back from the data, enable and clock
+inputs of every register without reset or set, through logic and clock
+gates, to flops and ports. It fails when a walk reaches the output of
+either reset synchronizer, unless the register is a registered copy of
+that level, and names the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``make status-hold``
+     - 6 tests passed, 1,501 to 5,116 takes each, about 70 s
+   * - ``make reset-enables``
+     - passed, 110 registers without reset (2,659 bits), about 2 s
+
 Self-tests
 ~~~~~~~~~~
 
@@ -486,6 +549,14 @@ bad one, and fails itself otherwise.
    * - ``tests/proofs/run_stage_onehot.py --self-test``
      - the control with ``READ_SPACING`` 3, a read every four cycles (the
        clean control must be proved first)
+   * - ``tests/reset_crossing/run_status_hold.py --self-test``
+     - a copy of the RTL patched to reload the status snapshot in every
+       cycle of a core reset (hold violations in ``core_reset_stream`` and
+       ``core_reset_iteration`` and a take violation are required)
+   * - ``tests/reset_crossing/check_reset_enables.py --self-test``
+     - ``reset_enables_bad.sv``, whose registers read the reset level
+       through an enable, a data input and a clock gate (each must be
+       named), beside a registered copy and registers that must pass
    * - ``make pin-repair-self-test``
      - a copy of the routed lane with the wire over one SRAM output pin
        removed (the pin-reach check of the top's pin-repair stage must name
