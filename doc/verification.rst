@@ -219,7 +219,8 @@ simulation.
 
 In the sign-off runs of each level with this bench (``signoff run --only
 design,bench,coverage,mutants``), the runs reach 99.6% of the engine's lines
-and 98.9% of its branches, 100% and 99.3% of the front end's, and 99.8% and
+and 99.0% of its branches (on the RTL with the reset mends, run
+engine-reset-mend), 100% and 99.3% of the front end's, and 99.8% and
 98.8% of the lane's. They catch 29 of 30 drawn mutants in the engine (17 of
 20 in control logic), 29 of 30 in the front end (20 of 20) and 28 of 30 in
 the lane (15 of 20). The survivors and their reasons are listed below under
@@ -312,7 +313,9 @@ In the engine's own draw, which spans all levels:
 * The status snapshot taken in every cycle for MAP_VALID. The message
   then carries a MAP_VALID up to one handshake newer than its other
   fields. The host judges STATUS only after the status delay, when both
-  agree, and no port shows the handshake itself.
+  agree, and no port shows the handshake itself. ``make status-hold``
+  catches it: on a copy of the RTL with this change, five of its six tests
+  fail on a field that changes while the fabric can take it.
 * The map-buffer clock gate and a lane's datapath gate held open, which
   change only power.
 
