@@ -25,7 +25,7 @@ sign-off or own-check report, a design review finding or a failing test,
 and its commit names that reason. Timing misses that the layout can still
 mend are closed in the flow and by ECO on the routed database.
 
-Two changes were made after the freeze. In run lane-base-full-pass the
+Three changes were made after the freeze. In run lane-base-full-pass the
 lane's sign-off missed setup by 48.2 ps on 133 endpoints. The paths ran
 from a multiplier's carry-save pair through the merge of a Hessian rotation
 sum and a 49-bit carry-propagate adder into the sum, and from the slot
@@ -45,6 +45,17 @@ north edge, so its fan-out ran 220 um south and the southern half's result
 within the southern pair, one within the northern pair, and one between the
 pairs, each placed by the mux bits it drives (see `Floorplan`_). The read
 data and its cycle are unchanged.
+
+In run engine-reset-mend four faults of the top's reset handling were
+mended, each named by a failing test: a stream beat taken at the first
+edge of a core reset (``test=core_reset_ready``), a status handshake one
+request out of step after a 5 ns core reset, which lost a DONE report
+(``test=status_reset``), a status snapshot that changed while the fabric
+could take it (``make status-hold``), and registers without reset whose
+enable read the asynchronously asserted reset level (``make
+reset-enables``, ``test=fabric_reset``). `Clocks and resets`_ and
+`Crossings`_ give the rules that the mended design keeps. No result and no
+cycle of an iteration changes.
 
 Block structure
 ---------------
