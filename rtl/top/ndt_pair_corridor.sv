@@ -32,8 +32,6 @@ module ndt_pair_corridor (
   logic         corridor_from_frontend;
   logic [3:0]   credit_q;
   logic [3:0]   top_claim;
-  logic [1:0]   top_outstanding [4];
-  logic [1:0]   frontend_outstanding [4];
   logic [3:0]   top_full;
   logic [3:0]   top_empty;
   logic [3:0]   frontend_empty;
@@ -76,21 +74,26 @@ module ndt_pair_corridor (
 
   // CREDIT SPLIT
   // Only one side has requests in a lane at a time, so a credit belongs to the top while the top has any outstanding.
+  // The counts are declared in the lane's block rather than as arrays, which synthesis maps to registers
+  // under names that change with unrelated parts of the design.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign top_claim[lane]      = top_outstanding[lane] != 2'd0;
-    assign top_full[lane]       = top_outstanding[lane] == 2'd2;
+    logic [1:0] top_outstanding;
+    logic [1:0] frontend_outstanding;
+
+    assign top_claim[lane]      = top_outstanding != 2'd0;
+    assign top_full[lane]       = top_outstanding == 2'd2;
     assign top_empty[lane]      = !top_claim[lane];
-    assign frontend_empty[lane] = frontend_outstanding[lane] == 2'd0;
+    assign frontend_empty[lane] = frontend_outstanding == 2'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        top_outstanding[lane]      <= 2'd0;
-        frontend_outstanding[lane] <= 2'd0;
-        frontend_credit[lane]      <= 1'b0;
+        top_outstanding       <= 2'd0;
+        frontend_outstanding  <= 2'd0;
+        frontend_credit[lane] <= 1'b0;
       end else begin
-        top_outstanding[lane]      <= top_outstanding[lane] + {1'b0, top_send & !owner_frontend} - {1'b0, credit_q[lane] & top_claim[lane]};
-        frontend_outstanding[lane] <= frontend_outstanding[lane] + {1'b0, lane_valid[lane] & corridor_from_frontend} - {1'b0, credit_q[lane] & !top_claim[lane]};
-        frontend_credit[lane]      <= credit_q[lane] & !top_claim[lane];
+        top_outstanding       <= top_outstanding + {1'b0, top_send & !owner_frontend} - {1'b0, credit_q[lane] & top_claim[lane]};
+        frontend_outstanding  <= frontend_outstanding + {1'b0, lane_valid[lane] & corridor_from_frontend} - {1'b0, credit_q[lane] & !top_claim[lane]};
+        frontend_credit[lane] <= credit_q[lane] & !top_claim[lane];
       end
     end
   end
