@@ -25,7 +25,7 @@ sign-off or own-check report, a design review finding or a failing test,
 and its commit names that reason. Timing misses that the layout can still
 mend are closed in the flow and by ECO on the routed database.
 
-Three changes were made after the freeze. In run lane-base-full-pass the
+Four changes were made after the freeze. In run lane-base-full-pass the
 lane's sign-off missed setup by 48.2 ps on 133 endpoints. The paths ran
 from a multiplier's carry-save pair through the merge of a Hessian rotation
 sum and a 49-bit carry-propagate adder into the sum, and from the slot
@@ -55,7 +55,10 @@ could take it (``make status-hold``), and registers without reset whose
 enable read the asynchronously asserted reset level (``make
 reset-enables``, ``test=fabric_reset``). `Clocks and resets`_ and
 `Crossings`_ give the rules that the mended design keeps. No result and no
-cycle of an iteration changes.
+cycle of an iteration changes. The sign-off run of that layout failed its
+rtl check, because synthesis had named the corridor's per-lane request
+counts, two arrays, differently from the RTL. The counts are now plain
+registers of each lane's generate block, with the same logic.
 
 Block structure
 ---------------

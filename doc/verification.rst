@@ -234,6 +234,25 @@ What is not covered
   without a reset. Random and all-ones starts come from the gate-level
   runs.
 * The scan shift and the four-state run after reset are separate scripts.
+* ``test=status_reset`` reaches the status handshake fault through the
+  order of its positions and START delays, found by trial against the
+  faulty RTL: an ascending sweep reached it at none of 240 positions.
+  It is a regression test with a modest margin, and a timing change in
+  the RTL can move the fault out of its reach. ``make status-hold`` checks
+  the handshake's data from inside in every reset test.
+* The AHB-Lite fault of a reset inside the setup window of a write's last
+  edge cannot be shown at zero delay. The bench checks the wait-cycle
+  rule that the mend gives, and ``make reset-enables`` checks its cause.
+  That check walks back only to the outputs of the two reset
+  synchronizers, and it does not look into the partitions, the SRAM
+  wrappers or latches. ``make status-hold`` checks only changes of value
+  and, under Verilator, no unknown values.
+* A fall of ``core_rst_n`` shortly before an edge can still let a beat
+  through: the ready registers' asynchronous clear is bounded only by the
+  reset pins' one-period delay bound, not by the streams' port budgets.
+* The two ready registers have an asynchronous clear and no scan flop, so
+  they are off the scan chains beside the reset synchronizers' flops,
+  which departs from the plan's synchronous resets.
 * The order in which START and SCAN_LOAD in one write reach the core is
   free, so that test offers no scan and checks only that the stored scan
   is scored and the arm remains.

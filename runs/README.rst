@@ -299,3 +299,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - about 111,967 (engine-read-mux-rebuild's less one BUFx2; not read from this run)
+   * - `engine-reset-mend <engine-reset-mend.rst>`_
+     - top RTL mended for four reset faults; every level rebuilt from an empty build folder (partitions line for line, SIGNOFF PASS both); both tops routed through the ECO and hold round; base SIGNOFF FAIL on rtl (corridor counts without a partner) and levels (RTL changed during the run), revision B's run fails electrical (one slew pin)
+     - +29.6 (base, sign-off); +14.2 (revision B, flow)
+     - 0
+     - +6.3 (base, sign-off); +8.0 (revision B, flow)
+     - 0
+     - 0
+     - not read

@@ -6,7 +6,7 @@ The engine scores a buffered lidar scan against a local map for the Gauss-Newton
 
 ## Targets and results
 
-Figures come from run release-clean-signoff where a row names it: every level rebuilt to GDS from an empty build folder at commit e1f3f7c (with the ECO stage's file name mended in 069e9a7), then `make signoff` at commit 3aa6df4. The partitions and revision B's top repeat runs lane-closure-eco, frontend-closure-pass and engine-revb-hold-round line for line, and both partitions passed their whole sign-off runs again in it; the base top repeats run engine-read-mux-rebuild up to its hold round, which now takes back one hold buffer that a path under the ECO's setup margin did not need. The rebuilt base top passes its whole sign-off run (SIGNOFF PASS ndt_engine, run again on its own after the out-of-memory killer ended its run inside `make signoff`): setup +1.3 ps at SS, hold +6.1 ps at FF, DRC, LVS, IR (0.44% and 0.52%) and every other check. Revision B's top passes its whole sign-off run again in it (SIGNOFF PASS ndt_engine_revb): setup +24.0 ps, hold +4.2 ps. Flat timing passes on both revisions (base +1.3 ps setup, +6.1 ps hold in release-clean-signoff; revision B +2.1 ps and +0.4 ps), and `signoff/pending` is empty. One `make signoff` that passes every step in one go has not yet run (see Open). Each row below names the run that made its figure.
+The top's RTL was changed after sign-off to mend four faults of its reset handling (run engine-reset-mend, see State). The partitions are unchanged and signed off again in that run. The figures of the two tops in the table below are those of run release-clean-signoff, on the RTL before the mends; they describe layouts that the present RTL no longer builds. The tops built from the mended RTL, their flow figures and their sign-off results stand in `runs/engine-reset-mend.rst`. Figures come from run release-clean-signoff where a row names it: every level rebuilt to GDS from an empty build folder at commit e1f3f7c (with the ECO stage's file name mended in 069e9a7), then `make signoff` at commit 3aa6df4. The partitions and revision B's top repeat runs lane-closure-eco, frontend-closure-pass and engine-revb-hold-round line for line, and both partitions passed their whole sign-off runs again in it; the base top repeats run engine-read-mux-rebuild up to its hold round, which now takes back one hold buffer that a path under the ECO's setup margin did not need. The rebuilt base top passes its whole sign-off run (SIGNOFF PASS ndt_engine, run again on its own after the out-of-memory killer ended its run inside `make signoff`): setup +1.3 ps at SS, hold +6.1 ps at FF, DRC, LVS, IR (0.44% and 0.52%) and every other check. Revision B's top passes its whole sign-off run again in it (SIGNOFF PASS ndt_engine_revb): setup +24.0 ps, hold +4.2 ps. Flat timing passes on both revisions (base +1.3 ps setup, +6.1 ps hold in release-clean-signoff; revision B +2.1 ps and +0.4 ps), and `signoff/pending` is empty. One `make signoff` that passes every step in one go has not yet run (see Open). Each row below names the run that made its figure.
 
 | target | base, measured | run | revision B |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Figures come from run release-clean-signoff where a row names it: every level re
 make ci
 ```
 
-This runs the lock, bench, coverage and mutant checks of `signoff`, the lane's flow through global placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test and the proof of the front end's operand selects. The steps run in three groups side by side on the `CI_CORES` cores (default 15). The lane's flow and the two checks on its placed database run at the lane's thread count (8), the bench takes the rest (6), and the short steps run in turn on one core. Each step's log is printed whole when the step ends, and the closing lines give each step's verdict and times and the number of steps that passed and failed. A step whose input failed is not run and counts as failed. A fresh clone took 20 minutes (1,196 s) while other flows kept the machine at a load average of 9 to 21; the lane's synthesis and placement set that length (1,095 s), and the bench with coverage and mutants took 627 s. In that run the floorplan step missed the lane's utilization, because the check still held a placed database to the routed target; the check now holds it to the target over the outline's growth, and the next CI run on the landed tree passed in 1,125 s.
+This runs the lock, bench, coverage and mutant checks of `signoff`, the lane's flow through global placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test, the proof of the front end's operand selects and the two reset crossing checks with their self-tests (`make status-hold`, `make reset-enables`). The steps run in three groups side by side on the `CI_CORES` cores (default 15). The lane's flow and the two checks on its placed database run at the lane's thread count (8), the bench takes the rest (6), and the short steps run in turn on one core. Each step's log is printed whole when the step ends, and the closing lines give each step's verdict and times and the number of steps that passed and failed. A step whose input failed is not run and counts as failed. A fresh clone took 20 minutes (1,196 s) while other flows kept the machine at a load average of 9 to 21; the lane's synthesis and placement set that length (1,095 s), and the bench with coverage and mutants took 627 s. In that run the floorplan step missed the lane's utilization, because the check still held a placed database to the routed target; the check now holds it to the target over the outline's growth, and the next CI run on the landed tree passed in 1,125 s.
 
 ## Build
 
@@ -66,23 +66,28 @@ CI installs its Debian packages itself. The tools above come with the machine.
 
 ## State
 
-Both revisions are signed off at every level: the partitions, the base top and revision B's top each pass their whole sign-off run (SIGNOFF PASS), again in run release-clean-signoff, which rebuilt every level from an empty build folder. The figures are those of the runs named above.
+Neither revision of the top is signed off on the present RTL. After the sign-off of run release-clean-signoff, four faults of the top's reset handling were mended in its own RTL (run engine-reset-mend): a stream beat taken at the first edge of a core reset, a status handshake that ran one request out of step after a 5 ns core reset and lost a DONE report, a status snapshot that changed while the fabric could still take it, and registers without reset whose enable read the asynchronously asserted fabric reset level; the START and SCAN_LOAD senders got the same rule as the status sender. Each mend has a test that failed before it and passes after it (`+test=core_reset_ready`, `+test=status_reset`, `+test=fabric_reset`, `make status-hold`, `make reset-enables`), and all 12 bench runs, coverage (99.6% of lines, 99.0% of branches) and mutants (29 of 30, 17 of 20) pass on the mended RTL. In that run every level was rebuilt from an empty build folder. Both partitions repeat their signed-off runs line for line and pass their whole sign-off runs again (SIGNOFF PASS ndt_frontend and ndt_lane), with their scan shift simulations and final floorplan checks. Both tops were built from the mended RTL through the ECO stage and the hold round (base: setup +29.6 ps and hold +6.3 ps on the flow's extraction; revision B: +14.2 ps and +8.0 ps). The base's whole sign-off run (SIGNOFF FAIL ndt_engine, 27 passed) fails `rtl`, because synthesis named the corridor's per-lane counts differently from the RTL (see Open), and `levels`, because the corridor's RTL was changed for that while the run went on, so the partitions' runs no longer matched the RTL; setup +29.6 ps at SS, hold +6.3 ps at FF, clocks, crossings, equivalence, the gate-level runs, routing, DRC (358 windows), LVS, IR, power, coverage and mutants pass, and its figures are in `runs/signoff.csv`. Revision B's run fails `electrical` on one pin (`u_scan_buffer/wire11733/A`, 0.369 ns of slew against 0.32), which its ECO stage had left over, and was still running. The top's scan shift simulation of its 25 chains and its final floorplan check pass on the new base. Revision B's sign-off run, the flat timing, clock skew, SLVT and IR split checks of both tops, `make revision-b` and the hand-off views have not been run on the new layouts yet.
 
-Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base passes (SIGNOFF PASS ndt_engine, 29 checks, DRC on 358 windows), and its own checks pass on it in `make signoff`: the scan shift simulation of every level, flat timing, clock skew of the partitions (lanes up to +37.8 ps from the top's mean at SS, against 47.1), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplans and `make revision-b`; revision B's scan shift, flat timing, clock skew, SLVT and IR split checks were still running when the record was written. Both partitions pass their release runs (`signoff run --release`). Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
+Before the reset mends (RTL of commit 93cc36a), the state was as follows. Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base passes (SIGNOFF PASS ndt_engine, 29 checks, DRC on 358 windows), and its own checks pass on it in `make signoff`: the scan shift simulation of every level, flat timing, clock skew of the partitions (lanes up to +37.8 ps from the top's mean at SS, against 47.1), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplans and `make revision-b`; revision B's scan shift, flat timing, clock skew, SLVT and IR split checks were still running when the record was written. Both partitions pass their release runs (`signoff run --release`). Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
 
 Open:
 
-- The ECO's route of the base loses 24 ps of the setup that its repair reached (+25.2 to +1.2 ps), where the run before kept it within 0.3 ps; run release-clean-signoff repeats it exactly. The worst path is the same before the ECO and after its route, in the corridor register: the repair sized `place9194` up to SLVT and gave `place9196`'s net a sixth load, and after the route that net carries 4.8 fF more and its buffer 13 ps more delay. What the repair estimated for that net was not printed, so the share of its estimate in the loss is not measured (run release-clean-signoff).
-- Revision B's flat hold at FF is +0.4 ps on the input `vox_data[5]` into `u_vox_buffer/skid_data[5]`, which sign-off times at +4.2 ps; on the whole netlist the input delays count from a lane register 27.2 ps earlier at FF. It passes, with little margin, and the cause of the 3.8 ps between the two has not been traced (run engine-revb-hold-round).
-- The base's merged layout holds every shape of one via cell, `VIA_via1_2_25812_18_1_717_36_36`, twice: the top's routing defines a via of that name and geometry, and the layouts' merge wrote both into one cell. The masks are the same, DRC and LVS pass, and `make revision-b` names the cell (run engine-revb-hold-round).
-- One `make signoff` that passes every step in one go has not yet run. In run release-clean-signoff every level was rebuilt from an empty build folder with the targets that `make signoff` calls (revision B beside the base), both tops' ECO stages stopped at a wrong file name in the recipe and were completed by its remaining lines by hand before commit 069e9a7 mended it, and `make signoff` at commit 3aa6df4 then ran every sign-off run and own check; its run of the base was ended by the machine's out-of-memory killer, beside release runs started outside it, and was run again on its own. Release 1.0 is not tagged: the partitions' release runs pass, and the tops' release runs have not been run.
+- The base's sign-off run on the mended RTL fails its `rtl` check, which compares the final netlist with the RTL: `16 of 124 outputs differ from the RTL`, `681 of 3433 registers' next states differ`, with 53 registers of the RTL and 12 of the netlist left without a partner, among them the corridor's per-lane counts `u_pair_corridor.top_outstanding` and `frontend_outstanding` (run engine-reset-mend). The synthesis of the mended RTL names the bits of `frontend_outstanding` by bit and then lane, where the RTL read names them by lane and then bit; `top_outstanding` was already named so before and the check passed then. The same synthesis of the RTL before the mends, run again on this machine, still names `frontend_outstanding` by lane and bit, so the names of these arrays follow unrelated changes elsewhere in the design. The random cycles with which the check covers what its proof leaves open then start the unpaired counts from different states. Commit 3f82aea declares both counts inside the lane's generate block, so that synthesis has no array to name, and passes the bench; both tops must be built again from it and signed off. Until then neither revision is signed off.
+- Revision B's sign-off run, the own checks that read the tops' sign-off runs (flat timing, clock skew, SLVT share, IR split) and `make revision-b` have not been run on the layouts of run engine-reset-mend, and the hand-off views have not been written from them.
+- The base's merged layout of run engine-revb-hold-round held every shape of one via cell, `VIA_via1_2_25812_18_1_717_36_36`, twice: the top's routing defines a via of that name and geometry, and the layouts' merge wrote both into one cell. The masks are the same, DRC and LVS passed, and `make revision-b` names such a cell. It has not been looked for in the new layouts.
+- Limits of the new tests and checks, and the two ready registers with an asynchronous clear off the scan chains, are listed in the verification note (section What is not covered).
+- One `make signoff` that passes every step in one go has not yet run. Release 1.0 is not tagged.
 
 RTL freeze: the RTL of every level is frozen at commit 411e9b9, which made the
 front end's operand selects parallel cases, proved one-hot by
 `make stage-onehot-proof`. An RTL change after it needs a reason from a report,
-a review finding or a failing test, named in its commit. Two such changes were
+a review finding or a failing test, named in its commit. Such changes were
 made: in the lane (commit 3f9c963, the registered merge rows and per-slot pair
 sums, for the setup miss of run lane-base-full-pass) and in the top's scan
 buffer (commit a277f72, a select register for each SRAM pair, for the setup
-miss of run engine-closure-grt); the specification's RTL freeze section gives
-both.
+miss of run engine-closure-grt). In run engine-reset-mend four reset faults
+of the top were mended, each with its failing test named in its commit
+(aa97563 stream ready, 8bd5d30 status sender, f271d50 AHB-Lite commit and
+request senders), and the corridor's counts were declared so that synthesis
+keeps their names, for the rtl check of that run; the specification's RTL
+freeze section gives them.
