@@ -53,13 +53,14 @@ module ndt_result_path (
   logic        send_valid;
   logic        send_first;
   logic        send_last;
-  logic [63:0] send_data;
+  logic [47:0] send_data;
   logic        send;
   logic        port_free;
   logic        skid_valid;
   logic        skid_first;
   logic        skid_last;
-  logic [63:0] skid_data;
+  logic [47:0] skid_data;
+  logic [47:0] res_word;
 
   // PACKET STATE
   always_ff @(posedge clk) begin
@@ -192,7 +193,7 @@ module ndt_result_path (
   assign send_valid     = header_pending | term_available;
   assign send_first     = header_pending;
   assign send_last      = !header_pending & (terms_sent == 5'd27);
-  assign send_data      = header_pending ? {55'd0, empty_mode, sequence_number} : {{16{term_out[47]}}, term_out};
+  assign send_data      = header_pending ? {39'd0, empty_mode, sequence_number} : term_out;
   assign send           = send_ready & send_valid;
 
   always_ff @(posedge clk) begin
@@ -241,12 +242,16 @@ module ndt_result_path (
     end
   end
 
+  // Only the 48-bit word is registered and the port takes its sign extension, because synthesis would
+  // merge sixteen equal sign registers into one, which no longer matches the RTL from a random start.
   always_ff @(posedge clk) begin
     if (port_free & skid_valid) begin
-      res_data <= skid_data;
+      res_word <= skid_data;
     end else if (port_free & send) begin
-      res_data <= send_data;
+      res_word <= send_data;
     end
   end
+
+  assign res_data = {{16{res_word[47]}}, res_word};
 
 endmodule
