@@ -57,8 +57,10 @@ reset-enables``, ``test=fabric_reset``). `Clocks and resets`_ and
 `Crossings`_ give the rules that the mended design keeps. No result and no
 cycle of an iteration changes. The sign-off run of that layout failed its
 rtl check, because synthesis had named the corridor's per-lane request
-counts, two arrays, differently from the RTL. The counts are now plain
-registers of each lane's generate block, with the same logic.
+counts, two arrays, differently from the RTL, and had merged the result
+register's 17 equal sign bits into one. The counts are now plain registers
+of each lane's generate block, and the result register holds the 48-bit
+word, whose sign extension the port takes. The logic is the same.
 
 Block structure
 ---------------

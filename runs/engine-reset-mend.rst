@@ -186,7 +186,19 @@ different are the unpaired counts and what follows from them (the finish
 condition of the iteration, the result path). Commit 3f82aea declares the
 counts as registers of each lane's generate block; its synthesis names
 them ``g_lane[0].top_outstanding[0]`` and so on, and the bench passes on
-it. Both tops must be built again from it.
+it. The outputs that differ, ``res_data[47]`` to ``res_data[63]`` but
+``res_data[62]``, have a second cause, which revision B's run shows alone::
+
+    FAIL  rtl          6 of 7 items passed, 964 s
+            fail random: 16 differences from the RTL in 64 random runs of 20000 cycles: res_data[47] in cycle 0, res_data[48] in cycle 0, ...
+
+Synthesis merges the result register's 17 equal sign bits into
+``res_data[62]`` (so it did in the synthesis of commit 93cc36a on this
+machine too), so from a random start the netlist's outputs differ from the
+RTL's at once. Why the check passed on the same merge in run
+release-clean-signoff has not been traced. Commit 36112d4 registers only the 48-bit word and gives
+the port its sign extension. Both tops must be built again from both
+commits.
 
 Revision B's run (``make signoff-run-ndt_engine_revb
 SIGNOFF_FLAGS=--record``, after ``make revb-frozen`` on both final

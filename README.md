@@ -72,7 +72,7 @@ Before the reset mends (RTL of commit 93cc36a), the state was as follows. Closed
 
 Open:
 
-- The base's sign-off run on the mended RTL fails its `rtl` check, which compares the final netlist with the RTL: `16 of 124 outputs differ from the RTL`, `681 of 3433 registers' next states differ`, with 53 registers of the RTL and 12 of the netlist left without a partner, among them the corridor's per-lane counts `u_pair_corridor.top_outstanding` and `frontend_outstanding` (run engine-reset-mend). The synthesis of the mended RTL names the bits of `frontend_outstanding` by bit and then lane, where the RTL read names them by lane and then bit; `top_outstanding` was already named so before and the check passed then. The same synthesis of the RTL before the mends, run again on this machine, still names `frontend_outstanding` by lane and bit, so the names of these arrays follow unrelated changes elsewhere in the design. The random cycles with which the check covers what its proof leaves open then start the unpaired counts from different states. Commit 3f82aea declares both counts inside the lane's generate block, so that synthesis has no array to name, and passes the bench; both tops must be built again from it and signed off. Until then neither revision is signed off.
+- The base's sign-off run on the mended RTL fails its `rtl` check, which compares the final netlist with the RTL: `16 of 124 outputs differ from the RTL`, `681 of 3433 registers' next states differ`, with 53 registers of the RTL and 12 of the netlist left without a partner, among them the corridor's per-lane counts `u_pair_corridor.top_outstanding` and `frontend_outstanding` (run engine-reset-mend). The synthesis of the mended RTL names the bits of `frontend_outstanding` by bit and then lane, where the RTL read names them by lane and then bit; `top_outstanding` was already named so before and the check passed then. The same synthesis of the RTL before the mends, run again on this machine, still names `frontend_outstanding` by lane and bit, so the names of these arrays follow unrelated changes elsewhere in the design. The random cycles with which the check covers what its proof leaves open then start the unpaired counts from different states. Commit 3f82aea declares both counts inside the lane's generate block, so that synthesis has no array to name. The 16 outputs that differ, `res_data[47]` to `res_data[63]` but `res_data[62]`, are a second cause, which revision B's run shows alone (`16 differences from the RTL in 64 random runs of 20000 cycles: res_data[47] in cycle 0`): synthesis merges the result register's 17 equal sign bits into `res_data[62]`, so from a random start the netlist and the RTL differ at once. The synthesis of the RTL before the mends merges them the same way, and why the check passed on that merge in run release-clean-signoff has not been traced. 36112d4 registers only the 48-bit word and gives the port its sign extension. Both changes pass the bench; both tops must be built again from them and signed off. Until then neither revision is signed off.
 - Revision B's sign-off run, the own checks that read the tops' sign-off runs (flat timing, clock skew, SLVT share, IR split) and `make revision-b` have not been run on the layouts of run engine-reset-mend, and the hand-off views have not been written from them.
 - The base's merged layout of run engine-revb-hold-round held every shape of one via cell, `VIA_via1_2_25812_18_1_717_36_36`, twice: the top's routing defines a via of that name and geometry, and the layouts' merge wrote both into one cell. The masks are the same, DRC and LVS passed, and `make revision-b` names such a cell. It has not been looked for in the new layouts.
 - Limits of the new tests and checks, and the two ready registers with an asynchronous clear off the scan chains, are listed in the verification note (section What is not covered).
