@@ -105,7 +105,7 @@ TOP_PLACE_HOOKS = flow/ndt_engine/scan_stitch.tcl flow/ndt_engine/corridor_repea
 TOP_CTS_HOOKS = flow/ndt_engine/pre_cts.tcl flow/ndt_engine/post_cts.tcl constraints/ndt_engine.sdc
 TOP_PIN_REPAIR_HOOKS = flow/ndt_engine/pin_repair.tcl
 TOP_ECO_HOOKS = flow/ndt_engine/eco_extract.tcl flow/ndt_engine/eco.tcl flow/ndt_engine/eco_constraints.tcl flow/ndt_engine/eco_route.tcl flow/ndt_engine/eco_read_spef.tcl flow/common/eco.tcl flow/common/eco_route.tcl $(TOP_PIN_REPAIR_HOOKS)
-TOP_HOLD_HOOKS = flow/ndt_engine/hold_extract.tcl flow/ndt_engine/hold.tcl flow/ndt_engine/route_slew.tcl
+TOP_HOLD_HOOKS = flow/ndt_engine/hold_extract.tcl flow/ndt_engine/hold.tcl flow/ndt_engine/route_slew.tcl flow/ndt_engine/gate_delay.tcl
 TOP_FINAL_HOOKS = flow/ndt_engine/pre_final_report.tcl
 # Both revisions set the read mux's last gates by their pins before global
 # placement and free them after it (read_mux.tcl, global_place.tcl, which
@@ -237,12 +237,15 @@ endif
 # session of its own (hold_extract.tcl) and hold.tcl repairs hold alone to
 # TOP_HOLD_MARGIN ps on it, routing only the nets of the cells that it adds
 # or resizes over the kept wires of the rest, and writes 5_route.odb, which
-# the final stage reads. With no endpoint under the margin it copies the
-# ECO's database. Before the repair it takes back the hold buffers that a
+# the final stage reads. With nothing to change it copies the ECO's
+# database. Before the repair it takes back the hold buffers that a
 # path under TOP_HOLD_SETUP_MARGIN ps of setup does not need, the ECO's
-# setup margin (hold.tcl gives the case). After the repair it buffers each
-# load of a long net that reads more than 288 ps of slew on that extraction,
-# at the middle of the net's routed way (route_slew.tcl gives the case).
+# setup margin (hold.tcl gives the case). Ahead of the repair it puts delay
+# stages in front of the clock gate of any gated tree of core_clk that lies
+# more than 20 ps before the clock's mean at SS (gate_delay.tcl gives the
+# case). After the repair it buffers each load of a long net that reads
+# more than 288 ps of slew on that extraction, at the middle of the net's
+# routed way (route_slew.tcl gives the case).
 # The output is removed first and must exist afterwards.
 # hold.tcl repeats the legalization and the route, antenna and fill steps
 # of flow/common/eco.tcl and eco_route.tcl: those files are in the stamps of

@@ -60,6 +60,28 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# GATED TREES
+# An early gated tree gets delay stages in front of its gate
+# (gate_delay.tcl gives the case). They are made after the snapshot, so
+# that they count as new cells. The extraction is then read again over the
+# global routes' estimate, which gives the new nets theirs and keeps the
+# estimator's invalid set empty (EST-0104 above), and the constraints
+# follow the moved mean.
+source [file join [file dirname [info script]] gate_delay.tcl]
+set gate_delay_added [gate_delay_apply [gate_delay_plan]]
+puts "gate delay: [llength $gate_delay_added] buffers added"
+if { [llength $gate_delay_added] } {
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  gate_delay_report moved
+  report_hold gated
+}
 global_route -start_incremental
 
 # SLEW ON THE ROUTE
@@ -242,6 +264,7 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_hold after
+gate_delay_report after
 set route_slew_left [route_slew_pins $route_slew_bound 40]
 puts "route slew after: [llength $route_slew_left] loads over $route_slew_bound ps"
 foreach item $route_slew_left {
