@@ -41,6 +41,25 @@ proc report_hold { label } {
 # estimator's invalid set full and global_route -start_incremental stops
 # with EST-0104 (first trial of this round, on revision B).
 remove_fillers
+
+# GATED TREES
+# An early gated tree gets delay stages in front of its gate
+# (gate_delay.tcl gives the case). The trees are read on the extraction
+# alone, and the stages are made in the database before the estimate, as
+# the fillers are removed before it: made after it, in a first trial of
+# this round on revision B, they left the estimator's state inconsistent
+# and the hold surplus's remove_buffers stopped with EST-0104. The
+# estimate and the extraction that follow give the timer the moved tree.
+source [file join [file dirname [info script]] gate_delay.tcl]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set gate_delay_added [gate_delay_apply [gate_delay_plan]]
+puts "gate delay: [llength $gate_delay_added] buffers added"
+
 source $::env(FASTROUTE_TCL)
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
@@ -52,6 +71,9 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+if { [llength $gate_delay_added] } {
+  gate_delay_report moved
+}
 report_hold before
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
 
@@ -60,27 +82,9 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# GATED TREES
-# An early gated tree gets delay stages in front of its gate
-# (gate_delay.tcl gives the case). They are made after the snapshot, so
-# that they count as new cells. The extraction is then read again over the
-# global routes' estimate, which gives the new nets theirs and keeps the
-# estimator's invalid set empty (EST-0104 above), and the constraints
-# follow the moved mean.
-source [file join [file dirname [info script]] gate_delay.tcl]
-set gate_delay_added [gate_delay_apply [gate_delay_plan]]
-puts "gate delay: [llength $gate_delay_added] buffers added"
-if { [llength $gate_delay_added] } {
-  estimate_parasitics -global_routing
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  source $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  gate_delay_report moved
-  report_hold gated
+# The gated trees' stages are new cells, placed by the legalization below
+foreach name $gate_delay_added {
+  dict unset placed $name
 }
 global_route -start_incremental
 
