@@ -23,11 +23,10 @@
 # with the bound's room, and every move costs a clock route and hold
 # buffers. A late tree cannot be moved earlier here and is only reported.
 #
-# The buffers are made in the database, as the route slew buffers are, and
-# stand at the gate until the round's legalization places them with its
-# other new cells; the nets on them lose their wires and are routed again.
-# The timer reads the extraction again afterwards, so that the hold repair
-# and the port budgets follow the moved tree.
+# The buffers are made after the round's snapshot, so that they are new
+# cells of the round: the nets on them lose their wires and are routed
+# again with those of the hold buffers, and the hold repair and the port
+# budgets follow the moved tree.
 set ::gate_delay_bound 20.0
 set ::gate_delay_stage 22.0
 set ::gate_delay_cell BUFx12_ASAP7_75t_L
@@ -115,43 +114,60 @@ proc gate_delay_plan { } {
 }
 
 # Puts the planned stages in front of each gate's clock pin and returns
-# the names of the buffers added
+# the names of the buffers added. The resizer makes them (insert_buffer),
+# so that its estimate and the incremental global route follow them. Made
+# in the database instead, before or after the estimate, they left the
+# estimator's state inconsistent, and the hold surplus's remove_buffers
+# stopped with EST-0104 (trials on a copy of revision B's database of run
+# engine-reset-rebuild). insert_buffer legalizes its buffer at once, and
+# with the placer not yet set up in the session it stopped with a
+# floating-point exception (dpl::Opendp::pointOffMacro), so the placer is
+# first run with every cell locked, which moves none.
 proc gate_delay_apply { plan } {
+  if { ![llength $plan] } {
+    return {}
+  }
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::gate_delay_cell]
-  if { $master eq "NULL" } {
-    error "gate delay: no cell $::gate_delay_cell"
+  set dbu [$block getDbUnitsPerMicron]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
   set added {}
   foreach item $plan {
     lassign $item gate stages miss
     set pin [$gate findITerm CLK]
-    set feed [$pin getNet]
-    if { $feed eq "NULL" } {
-      error "gate delay: [$gate getName]/CLK has no net"
-    }
+    set feed [[$pin getNet] getName]
     set scope [file dirname [$gate getName]]
     set prefix [expr { $scope eq "." ? "" : "$scope/" }]
     lassign [$gate getLocation] x y
-    $pin disconnect
-    set driver_net $feed
     for { set index 0 } { $index < $stages } { incr index } {
-      set name ${prefix}clkgate_delay$index
-      if { [$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL" } {
-        error "gate delay: $name exists already"
+      insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+        -buffer_name ${prefix}clkgate_delay -net_name ${prefix}clkgate_delay_net
+      set buffer ""
+      foreach iterm [[$pin getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set buffer [$iterm getInst]
+        }
       }
-      set buffer [odb::dbInst_create $block $master $name]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $driver_net
-      set driver_net [odb::dbNet_create $block ${name}_net]
-      $driver_net setSigType CLOCK
-      [$buffer findITerm Y] connect $driver_net
-      lappend added $name
+      if { $buffer eq "" || [[$buffer getMaster] getName] ne $::gate_delay_cell || [$buffer getName] in $added } {
+        error "gate delay: no new $::gate_delay_cell drives [$gate getName]/CLK"
+      }
+      lappend added [$buffer getName]
+      lassign [$buffer getLocation] bx by
+      puts [format "gate delay: %s %s at (%.2f, %.2f)" [$buffer getName] $::gate_delay_cell \
+        [expr { double($bx) / $dbu }] [expr { double($by) / $dbu }]]
     }
-    $pin connect $driver_net
     puts [format "gate delay: %s %+.1f ps from the mean at SS, %d stages of %s in front of its clock pin, fed from %s" \
-      [$gate getName] $miss $stages $::gate_delay_cell [$feed getName]]
+      [$gate getName] $miss $stages $::gate_delay_cell $feed]
   }
   return $added
 }

@@ -41,25 +41,6 @@ proc report_hold { label } {
 # estimator's invalid set full and global_route -start_incremental stops
 # with EST-0104 (first trial of this round, on revision B).
 remove_fillers
-
-# GATED TREES
-# An early gated tree gets delay stages in front of its gate
-# (gate_delay.tcl gives the case). The trees are read on the extraction
-# alone, and the stages are made in the database before the estimate, as
-# the fillers are removed before it: made after it, in a first trial of
-# this round on revision B, they left the estimator's state inconsistent
-# and the hold surplus's remove_buffers stopped with EST-0104. The
-# estimate and the extraction that follow give the timer the moved tree.
-source [file join [file dirname [info script]] gate_delay.tcl]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set gate_delay_added [gate_delay_apply [gate_delay_plan]]
-puts "gate delay: [llength $gate_delay_added] buffers added"
-
 source $::env(FASTROUTE_TCL)
 estimate_parasitics -global_routing
 foreach corner $::env(CORNERS) {
@@ -71,9 +52,6 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-if { [llength $gate_delay_added] } {
-  gate_delay_report moved
-}
 report_hold before
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
 
@@ -82,11 +60,24 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# The gated trees' stages are new cells, placed by the legalization below
-foreach name $gate_delay_added {
-  dict unset placed $name
-}
 global_route -start_incremental
+
+# GATED TREES
+# An early gated tree gets delay stages in front of its gate
+# (gate_delay.tcl gives the case), made by the resizer after the snapshot,
+# so that they are new cells of the round and the repair below times the
+# moved tree. The constraints are read again, so that the port delays
+# follow the moved mean.
+source [file join [file dirname [info script]] gate_delay.tcl]
+set gate_delay_added [gate_delay_apply [gate_delay_plan]]
+puts "gate delay: [llength $gate_delay_added] buffers added"
+if { [llength $gate_delay_added] } {
+  set ::clock_tree_built 1
+  source $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  gate_delay_report moved
+  report_hold gated
+}
 
 # SLEW ON THE ROUTE
 # The bound keeps 10% below Liberty's 320 ps, since each half is routed
