@@ -114,15 +114,17 @@ proc gate_delay_plan { } {
 }
 
 # Puts the planned stages in front of each gate's clock pin and returns
-# the names of the buffers added. The resizer makes them (insert_buffer),
-# so that its estimate and the incremental global route follow them. Made
-# in the database instead, before or after the estimate, they left the
-# estimator's state inconsistent, and the hold surplus's remove_buffers
-# stopped with EST-0104 (trials on a copy of revision B's database of run
-# engine-reset-rebuild). insert_buffer legalizes its buffer at once, and
-# with the placer not yet set up in the session it stopped with a
-# floating-point exception (dpl::Opendp::pointOffMacro), so the placer is
-# first run with every cell locked, which moves none.
+# the names of the buffers added, which the resizer puts in the gate's
+# scope and numbers. The resizer makes them (insert_buffer), so that its
+# estimate and the incremental global route follow them. Made in the
+# database instead, on copies of revision B's database of run
+# engine-reset-rebuild, they stopped the round: made after the estimate,
+# at the hold surplus's remove_buffers (EST-0104, inconsistent parasitics
+# state), and made before it, at the estimate (EST-0005). insert_buffer
+# legalizes its buffer at once, and with the placer not yet set up in the
+# session it stopped with a floating-point exception
+# (dpl::Opendp::pointOffMacro), so the placer is first run with every cell
+# locked, which moves none.
 proc gate_delay_apply { plan } {
   if { ![llength $plan] } {
     return {}
@@ -145,13 +147,11 @@ proc gate_delay_apply { plan } {
     lassign $item gate stages miss
     set pin [$gate findITerm CLK]
     set feed [[$pin getNet] getName]
-    set scope [file dirname [$gate getName]]
-    set prefix [expr { $scope eq "." ? "" : "$scope/" }]
     lassign [$gate getLocation] x y
     for { set index 0 } { $index < $stages } { incr index } {
       insert_buffer -buffer_cell $::gate_delay_cell -load_pins [get_pins [$gate getName]/CLK] \
         -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-        -buffer_name ${prefix}clkgate_delay -net_name ${prefix}clkgate_delay_net
+        -buffer_name clkgate_delay -net_name clkgate_delay_net
       set buffer ""
       foreach iterm [[$pin getNet] getITerms] {
         if { [$iterm isOutputSignal] } {
