@@ -23,20 +23,20 @@ ndt_engine_revb,bench_iteration_end_ns,25645.5
 ndt_engine_revb,bench_iteration_start_ns,3569.1
 ndt_engine_revb,bench_pair_latency_cycles,65
 ndt_engine_revb,bench_pairs_per_kcycle,305.5
-ndt_engine_revb,cell_area_um2,4008.89
+ndt_engine_revb,cell_area_um2,4010.55
 ndt_engine_revb,core_area_um2,161894
 ndt_engine_revb,die_area_um2,163641
 ndt_engine_revb,east_strip_um,27.81
 ndt_engine_revb,excepted_endpoints,1926
 ndt_engine_revb,exceptions,12
-ndt_engine_revb,hold_slack_ns,0.007159
+ndt_engine_revb,hold_slack_ns,0.005255
 ndt_engine_revb,max_delays_ns,13.441
 ndt_engine_revb,period_ns,0.941
-ndt_engine_revb,power_mw,380.925
+ndt_engine_revb,power_mw,380.947
 ndt_engine_revb,setup_slack_ns,0.022786
 ndt_engine_revb,synth_cells,18162
 ndt_engine_revb,timed_endpoints,18690
-ndt_engine_revb,wire_length_um,657592
+ndt_engine_revb,wire_length_um,657614
 ndt_frontend,bench_cycles,23461
 ndt_frontend,bench_iteration_end_ns,25645.5
 ndt_frontend,bench_iteration_start_ns,3569.1
