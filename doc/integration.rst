@@ -7,22 +7,19 @@ as planned. Revision B gives a strip on the east side of the die to the
 voxelizer and is otherwise the base. This note gives what chip integration
 needs to place, power and time the block in either revision.
 
-The base is signed off on the present RTL. Its latest top is that of run
-engine-reset-rebuild, built from the RTL of the reset mends on the
-partitions of run engine-reset-mend, and its whole sign-off run passes
-(SIGNOFF PASS ndt_engine: setup +26.5 ps at SS, hold +4.2 ps at FF, port
-registers within 33.5 ps of their mean at SS, IR drop 0.50% on VDD and
-0.68% on VSS). Flat timing of the whole netlist passes on it (setup +1.8 ps
-at SS, hold +4.2 ps at FF, no failing endpoint in either mode).
-
-Revision B is not signed off on the present RTL. Its latest top, built in
-run engine-reset-rebuild, passes every sign-off check but ``clocks``: its
-core_clk port registers spread to 55.0 ps from their mean at SS against
-47.05 ps, because the map buffer's gated tree arrives early and the vox
-buffer's late. Setup is +22.8 ps at SS and hold +7.2 ps at FF, and its flat
-timing passes (setup +2.1 ps, hold +7.2 ps). Its figures below are those
-of the signed-off revision B of run engine-revb-hold-round (on the RTL
-before the reset mends) unless a figure names engine-reset-rebuild.
+Both revisions are signed off on the present RTL. Their latest tops are
+those of run engine-gate-delay, built from the RTL of the reset mends on
+the partitions of run engine-reset-mend, with a hold round that delays an
+early gated tree of the core clock at its clock gate. The base's whole
+sign-off run passes (SIGNOFF PASS ndt_engine: setup +26.5 ps at SS, hold
++4.2 ps at FF, port registers within 33.5 ps of their mean at SS, IR drop
+0.50% on VDD and 0.68% on VSS), and flat timing of the whole netlist
+passes on it (setup +1.8 ps at SS, hold +4.2 ps at FF, no failing endpoint
+in either mode). Revision B's whole sign-off run passes too (SIGNOFF PASS
+ndt_engine_revb: setup +22.8 ps at SS, hold +5.3 ps at FF, core_clk port
+registers within 46.1 ps of their mean at SS against 47.05 ps, IR drop
+0.49% and 0.61%), and so does its flat timing (setup +2.1 ps, hold
++6.2 ps).
 
 The clock arrivals, drop and power below were measured on the layouts of
 the runs that each figure names; those of run engine-read-mux-rebuild and
@@ -40,9 +37,8 @@ Hand-off
 ``make handoff`` writes each revision's views from its final database, the
 base's into ``build/handoff/base`` and revision B's into
 ``build/handoff/revb``. Both sets were last written from the final
-databases of run engine-reset-rebuild (``make handoff-base``,
-``make handoff-revb``); revision B's set is not for release until revision
-B passes sign-off. No check has been run on these files beyond their
+databases of run engine-gate-delay (``make handoff-base``,
+``make handoff-revb``). No check has been run on these files beyond their
 writing; the corner figures that this note gave for the Liberty models of
 run release-clean-signoff have not been read from them again.
 
@@ -209,18 +205,17 @@ a pad (``signoff/ndt_engine.bumps.toml`` and
    * - feed points ``VDD``, ``VSS``
      - 594, 594
      - 594, 540
-   * - static drop in the top grid, worst node (engine-read-mux-rebuild,
-       engine-revb-hold-round)
-     - 0.44% on ``VDD`` (3.05 mV), 0.52% on ``VSS`` (3.65 mV)
-     - 0.40% on ``VDD`` (2.83 mV), 0.52% on ``VSS`` (3.67 mV)
+   * - static drop in the top grid, worst node (engine-gate-delay)
+     - 0.50% on ``VDD`` (3.52 mV), 0.68% on ``VSS`` (4.76 mV)
+     - 0.49% on ``VDD`` (3.42 mV), 0.61% on ``VSS`` (4.25 mV)
    * - drop at a lane's cells, top grid and lane grid together
-       (engine-read-mux-rebuild, ``make ir-split``)
-     - 0.776% at most (``VDD`` at ``u_lane0``)
-     - 0.719% at most (``VSS`` at ``u_lane2``) (engine-revb-hold-round, ``make ir-split-revb``)
-   * - power in the sign-off workload at TT (engine-read-mux-rebuild)
-     - 382.2 mW (estimate, since the SRAMs are counted at the
+       (engine-gate-delay, ``make ir-split``, ``make ir-split-revb``)
+     - 0.720% at most (``VSS`` at ``u_lane2``)
+     - 0.796% at most (``VDD`` at ``u_lane0``)
+   * - power in the sign-off workload at TT (engine-gate-delay)
+     - 381.6 mW (estimate, since the SRAMs are counted at the
        specification's full-rate figures)
-     - 381.3 mW (engine-revb-hold-round, the same estimate)
+     - 380.9 mW (the same estimate)
 
 The 2.5% static-drop limit is shared out as 1.0% inside a partition and
 1.5% in the top grid, so the chip's grid and bumps must keep the drop to
@@ -289,8 +284,7 @@ view is typical).
      - 3 ns
 
 The clock's mean arrival at the port registers, which these budgets count
-from, was measured by the whole sign-off runs of engine-read-mux-rebuild
-(base) and engine-revb-hold-round (revision B).
+from, was measured by the whole sign-off runs of engine-gate-delay.
 
 .. list-table::
    :header-rows: 1
@@ -302,35 +296,34 @@ from, was measured by the whole sign-off runs of engine-read-mux-rebuild
      - FF (ps)
    * - ``core_clk``
      - base
-     - 539.2
-     - 415.1
-     - 344.8
+     - 536.7
+     - 413.8
+     - 344.6
    * - ``core_clk``
      - revision B
-     - 563.2
-     - 435.8
-     - 363.5
+     - 559.1
+     - 428.9
+     - 355.0
    * - ``fabric_clk``
      - base
-     - 194.1
-     - 144.1
+     - 194.8
+     - 144.5
      - 116.4
    * - ``fabric_clk``
      - revision B
-     - 189.1
-     - 140.5
-     - 113.4
+     - 185.4
+     - 138.1
+     - 111.9
 
 In the base, every port register of ``core_clk`` lies within 33.5 ps of
-that mean at SS, against 47.05 ps allowed, and in revision B all 1,097
-within 40.3 ps. The port
-registers of ``fabric_clk`` lie within 36.9 ps (base) and 31.0 ps
-(revision B) of their mean, against 125 ps allowed. The arcs of the
-Liberty models count from the clock pin, so they include this insertion
-delay. The chip's tree should therefore reach the block's ``core_clk`` pin
-about 539 ps (base) or 563 ps (revision B) at SS before it reaches the
-chip's registers that exchange data with the block, or the chip's timing
-must take the difference from the models.
+that mean at SS, against 47.05 ps allowed, and in revision B all 1,098
+within 46.1 ps. The port registers of ``fabric_clk`` lie within 40.7 ps
+(base) and 28.9 ps (revision B) of their mean, against 125 ps allowed. The
+arcs of the Liberty models count from the clock pin, so they include this
+insertion delay. The chip's tree should therefore reach the block's
+``core_clk`` pin about 537 ps (base) or 559 ps (revision B) at SS before
+it reaches the chip's registers that exchange data with the block, or the
+chip's timing must take the difference from the models.
 
 The mode SDCs are for timing the block from its netlist and parasitics.
 They take each budget from a register of the block whose clock arrival is
@@ -489,17 +482,18 @@ most 11.90 um, a scan-buffer pair channel of 23.17 um) on the final
 database of run engine-revb-hold-round, and the frozen check of its
 sign-off passes with the 3,159 restitched scan links listed.
 
-On the layouts of run engine-reset-rebuild ``make revision-b`` passes all
-10 items again, revision B's floorplan check all 11, and its frozen check
-passes with the 3,167 restitched scan links of the new table.
+On the layouts of runs engine-reset-rebuild and engine-gate-delay ``make
+revision-b`` passes all 10 items again, revision B's floorplan check all
+11, and its frozen check passes with the 3,167 restitched scan links of
+the new table.
 
 The two signed-off layouts on the RTL before the reset mends compare as
 follows, each from its whole sign-off run and its flat timing (``make
 flat-timing``, ``make flat-timing-revb``). ``make revision-b-cost`` writes
 the full table of the strip's cost; ``runs/revision-b-cost.rst`` now holds
-it for the layouts of run engine-reset-rebuild (base setup +26.5 ps, hold
-+4.2 ps; revision B +22.8 ps and +7.2 ps; core_clk port registers within
-33.5 ps of their mean at SS on the base and up to 55.0 ps on revision B).
+it for the layouts of run engine-gate-delay (base setup +26.5 ps, hold
++4.2 ps; revision B +22.8 ps and +5.3 ps; core_clk port registers within
+33.5 ps of their mean at SS on the base and within 46.1 ps on revision B).
 
 .. list-table::
    :header-rows: 1
