@@ -271,4 +271,10 @@ exist yet.
        their order and heights.
      - no fault
      - none needed
-     - ``make revision-b`` (east pins), revision B sign-off (clocks)
+     - ``make revision-b`` (east pins), revision B sign-off (clocks). The
+       layout did move a clock: in run engine-reset-rebuild revision B's
+       map buffer tree arrived 46.3 ps before the clock's mean at SS,
+       because the tree stage feeds its gate over a long wire on its
+       placement estimate, and ``clocks`` failed (55.0 ps against
+       47.05 ps). The hold round now delays such a tree at its gate, and
+       in run engine-gate-delay ``clocks`` passes (46.1 ps).
