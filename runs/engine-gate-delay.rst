@@ -13,12 +13,13 @@ Cause
 
 Revision B's sign-off run of engine-reset-rebuild failed ``clocks``: the
 core_clk port registers spread to 55.0 ps from their mean at SS against
-47.05 ps (5% of the period), 260 of 1,098 over, all of them head registers
-of the map buffer. A session of its own on each database, reading the
+47.05 ps (5% of the period), 260 of 1,098 over, the first
+``u_map_buffer/head_data[217]``. A session of its own on each database, reading the
 extraction that the hold round reads (``5_6_eco.odb`` with
 ``5_7_hold_before.spef``) and the final one (``6_final.odb`` with
 ``6_final.spef``), gave each clock gate's registers against the mean of
-all core_clk registers, in ps::
+all core_clk registers, in ps (the hold round now prints the same figures
+as its ``gate delay`` lines)::
 
     database                     gated tree      SS mean (range)          FF mean (range)
     revision B, hold input       u_map_buffer    -46.3 (-55.0 .. -34.7)   -24.2 (-31.7 .. -15.4)
@@ -28,7 +29,8 @@ all core_clk registers, in ps::
     base, hold input             u_map_buffer    -11.2 (-17.2 .. -3.3)    -6.2 (-12.0 .. +1.3)
     base, hold input             u_vox_buffer    -4.3 (-14.4 .. +10.3)    +4.1 (-4.2 .. +12.0)
 
-The hold round's input reads the final layout's trees within 0.3 ps, so a
+The hold round's input reads revision B's final trees within 0.3 ps (the
+base's final ones, -10.7 and -3.4 ps at SS, within 0.9 ps), so a
 correction made there holds to the end. Nothing after the tree stage had
 moved a gated tree: the tree stage feeds each gate on its placement
 estimate, and the map buffer's feed is a long wire whose routed delay
