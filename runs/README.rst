@@ -316,7 +316,7 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 4,037.7 (base top's own cells); 4,008.9 (revision B)
    * - `engine-gate-delay <engine-gate-delay.rst>`_
-     - both tops built again from the hold round, which now delays an early gated tree of core_clk at its gate, GDS, whole sign-off: base unchanged database, SIGNOFF PASS again; revision B three stages in front of the map buffer's gate, SIGNOFF PASS (core_clk port registers within 46.1 ps of their mean at SS against 47.05); own checks pass on both
+     - both tops built again from the hold round, which now delays an early gated tree of core_clk at its gate, GDS, whole sign-off: base unchanged database, SIGNOFF PASS again; revision B three stages in front of the map buffer's gate, SIGNOFF PASS (core_clk port registers within 46.1 ps of their mean at SS against 47.05); own checks pass on both; release runs of both tops pass
      - +26.5 (base); +22.8 (revision B)
      - 0
      - +4.2 (base); +5.3 (revision B)

@@ -204,5 +204,16 @@ in the base, none in revision B). The picture of revision B's layout
 (``doc/images/ndt_engine_revb.png``) was drawn again from its final
 database; the base's database is unchanged, and so is its picture.
 
-Not run: one ``make signoff`` over every level in one go, and the release
-runs (``--release``) of the tops.
+Release runs
+------------
+
+After the own checks, both tops' release runs ran side by side, each into
+a folder of its own (``signoff run signoff/NAME.toml -j 7 --release --out
+build/signoff/NAME_release``), 88 and 82 minutes::
+
+    ndt_engine_revb   PASS  record       22 of 22 items passed, 0 s
+    ndt_engine_revb   SIGNOFF PASS ndt_engine_revb: 31 passed; not applicable: antenna, rebuilt, faults
+    ndt_engine        PASS  record       20 of 20 items passed, 0 s
+    ndt_engine        SIGNOFF PASS ndt_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not run: one ``make signoff`` over every level in one go.

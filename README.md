@@ -72,7 +72,7 @@ In run engine-reset-rebuild both tops were built again from that final RTL on th
 
 The base's round found no tree beyond its 20 ps bound (the map buffer's 11.2 ps early) and wrote the same database as in engine-reset-rebuild. Its whole sign-off run on it passes again (SIGNOFF PASS ndt_engine, 29 checks): setup +26.5 ps at SS, hold +4.2 ps at FF, core_clk port registers within 33.5 ps of their mean, `rtl` (108 of 14,317 compare points rest on random cycles), `levels`, DRC on 358 windows, LVS, IR (0.50% and 0.68%), all bench runs, coverage (99.6% of lines, 99.0% of branches) and mutants (29 of 30, 17 of 20 in control logic). Its own checks pass on that layout: flat timing in both modes at every corner (setup +1.8 ps at SS, hold +4.2 ps at FF, no failing endpoint), clock skew of the partitions (lanes +12.0 to +42.7 ps from the top's mean at SS, at most 47.1), SLVT share (top 9.3%, engine 8.8%), IR split (at most 0.72% at a lane); the final floorplan (12 of 12), the scan shift simulation of its 25 chains (33,699 flops), the reset crossing checks and the four-state runs passed on the same database in engine-reset-rebuild. Its hand-off views are written again (`make handoff-base`).
 
-Revision B's round put three `BUFx12` stages in front of the map buffer's clock gate, which moved that tree from 46.3 ps before the mean to 8.3 ps after it at SS on the round's extraction (24.2 ps before to 8.7 ps after at FF), and mended the hold that this cost with seven hold buffers, six of them on `map_data` inputs. Its whole sign-off run passes (SIGNOFF PASS ndt_engine_revb, 30 checks): setup +22.8 ps at SS, hold +5.3 ps at FF, core_clk port registers within 46.1 ps of their mean at SS against 47.05 ps (none of 1,098 over), `electrical`, `frozen` on the table written from both final databases, `rtl`, `levels`, DRC on 335 windows, LVS, IR (0.49% and 0.61%). Its own checks pass on that layout: flat timing (setup +2.1 ps at SS, hold +6.2 ps at FF, no failing endpoint), clock skew of the partitions (-20.0 to +3.1 ps from the top's mean at SS, -20.0 to +15.4 ps over the corners), SLVT share (top 9.8%, engine 8.8%), IR split (at most 0.80% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost on these layouts is tabled in `runs/revision-b-cost.rst`, and revision B's hand-off views are written from this layout (`make handoff-revb`).
+Revision B's round put three `BUFx12` stages in front of the map buffer's clock gate, which moved that tree from 46.3 ps before the mean to 8.3 ps after it at SS on the round's extraction (24.2 ps before to 8.7 ps after at FF), and mended the hold that this cost with seven hold buffers, six of them on `map_data` inputs. Its whole sign-off run passes (SIGNOFF PASS ndt_engine_revb, 30 checks): setup +22.8 ps at SS, hold +5.3 ps at FF, core_clk port registers within 46.1 ps of their mean at SS against 47.05 ps (none of 1,098 over), `electrical`, `frozen` on the table written from both final databases, `rtl`, `levels`, DRC on 335 windows, LVS, IR (0.49% and 0.61%). Its own checks pass on that layout: flat timing (setup +2.1 ps at SS, hold +6.2 ps at FF, no failing endpoint), clock skew of the partitions (-20.0 to +3.1 ps from the top's mean at SS, -20.0 to +15.4 ps over the corners), SLVT share (top 9.8%, engine 8.8%), IR split (at most 0.80% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost on these layouts is tabled in `runs/revision-b-cost.rst`, and revision B's hand-off views are written from this layout (`make handoff-revb`). Both tops' release runs (`signoff run --release`) pass on these layouts (SIGNOFF PASS ndt_engine and ndt_engine_revb, run engine-gate-delay), as the partitions' did in run release-clean-signoff.
 
 Before the reset mends (RTL of commit 93cc36a), the state was as follows. Closed: both partitions pass their whole sign-off runs, the front end in run frontend-closure-pass and the lane in run lane-closure-eco, where the ECO stage on the routed lane repaired the last 21.0 ps of setup (+2.1 ps at SS, hold +10.9 ps at FF). Both partitions meet their utilization after the scan links' hold buffers were cut from about 9,100 to 1,700 by stitching the chains again by clock leaf. The base top, built from placement on them with the read mux set by the front end's pins, the clock tree's tail bound and the ECO stage (run engine-read-mux-rebuild), passes its whole sign-off run (SIGNOFF PASS ndt_engine): setup +1.2 ps at SS, hold +6.4 ps at FF, port registers within 33.5 ps of their mean, DRC, LVS, routing, IR (0.44% and 0.52%), crossings, equivalence, the bench, coverage and mutants. Its own checks pass on that layout: clock skew of the partitions (lanes up to +31.0 ps from the top's mean), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplan (12 of 12, channels at most 11.90 um) and the scan shift simulation of its 25 chains. In run release-clean-signoff, which rebuilt every level from an empty build folder, the base's hold round took back the hold buffer `hold12569` in front of `u_map_buffer/in_ready` (22.3 ps of setup against the ECO's 25 ps margin, 12.0 ps of hold without it): its sign-off timing reads setup +1.3 ps at SS and hold +6.1 ps at FF, and flat timing passes in both modes at every corner (setup +1.3 ps, hold +6.1 ps), which empties `signoff/pending`. That run's whole sign-off of the base passes (SIGNOFF PASS ndt_engine, 29 checks, DRC on 358 windows), and its own checks pass on it in `make signoff`: the scan shift simulation of every level, flat timing, clock skew of the partitions (lanes up to +37.8 ps from the top's mean at SS, against 47.1), SLVT share (10.2% top, 8.9% engine), IR split (at most 0.78% at a lane), the final floorplans and `make revision-b`; revision B's scan shift, flat timing, clock skew, SLVT and IR split checks were still running when the record was written. Both partitions pass their release runs (`signoff run --release`). Revision B's top (run engine-revb-hold-round) was built with the same flow and a hold round after the ECO, which put 2 hold buffers on the `map_data[43]` inputs, missed by 1.9 ps before it, and routed their 4 nets over the kept wires: SIGNOFF PASS ndt_engine_revb with setup +24.0 ps at SS, hold +4.2 ps at FF, port registers within 40.3 ps of their mean, DRC, LVS, routing, IR (0.40% and 0.52%), frozen (3,159 restitched scan links listed) and every other check. Its own checks pass on that layout: flat timing (setup +2.1 ps, hold +0.4 ps), clock skew of the partitions (-19.6 to +8.2 ps from the top's mean), SLVT share (10.3% top, 8.9% engine), IR split (at most 0.72% at a lane), the final floorplan (11 of 11), the scan shift simulation of its 25 chains and `make revision-b` (partition abstracts and layouts equal to the base's, north, south and west pins in place, east pins in order and height, keep-out, aspect and channels). The strip's cost is tabled in `runs/revision-b-cost.rst`. `make handoff` has written both revisions' views from the final databases of run release-clean-signoff.
 
