@@ -19,7 +19,7 @@ in either mode). Revision B's whole sign-off run passes too (SIGNOFF PASS
 ndt_engine_revb: setup +22.8 ps at SS, hold +5.3 ps at FF, core_clk port
 registers within 46.1 ps of their mean at SS against 47.05 ps, IR drop
 0.49% and 0.61%), and so does its flat timing (setup +2.1 ps, hold
-+6.2 ps).
++6.2 ps). The release runs of both tops pass on these layouts.
 
 The clock arrivals, drop and power below were measured on the layouts of
 the runs that each figure names; those of run engine-read-mux-rebuild and
