@@ -3,7 +3,7 @@ CI_MUTANTS ?= 1
 ODB_PYTHON ?= openroad -python -no_splash
 
 comma := ,
-CI_BENCH_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_BENCH_CHECKS := lock,design,bench,coverage,faults$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # CORES
 # The lane keeps its own thread count, so that CI places it as the build
@@ -20,8 +20,8 @@ CI_ENGINE_NETLIST ?= build/ndt_engine/1_2_yosys.v
 
 # STEPS
 # Three groups run side by side: the lane's flow with the checks on its
-# placed database, the bench with coverage and mutants, and the short
-# steps. The steps of a group run in turn.
+# placed database, the bench with coverage, the project's faults and
+# mutants, and the short steps. The steps of a group run in turn.
 CI_SIDE_STEPS := ci-lock ci-model ci-proof ci-reset-checks ci-early-ndt_frontend ci-early-ndt_engine
 CI_STEPS := ci-lock ci-bench ci-lane-place \
 	ci-early-ndt_lane ci-early-ndt_frontend ci-early-ndt_engine \

@@ -142,3 +142,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]", "scan_out[24]"]
 stage = "layout"
 reason = "the top's own scan flops replace its flops after the floorplan and are stitched into chains 20 to 24 after global placement"
+
+# FAULTS
+# A fault of the scan packet's status that a bench run must catch.
+[[fault]]
+patch = "tests/faults/scan_first_beat_clear.patch"
+fails = "bench:run/test=host"

@@ -1663,8 +1663,17 @@ module ndt_engine_tb;
     run_iteration("second scan", 1, 4, 1'b0, cycles);
 
     // START UNDER AN OPEN SCAN PACKET
+    // SCAN_VALID and SCAN_COUNT still show the second scan here. The first beat of the next packet alone must
+    // clear both, before any later beat arrives; then the rest of the first half.
+    expect_status("before the next scan packet", 32'h1 << STATUS_SCAN_VALID, 32'h1 << STATUS_SCAN_VALID);
+    expect_register("SCAN_COUNT before the next scan packet", ADDRESS_SCAN_COUNT, records_of(1));
     arm_scan_load();
-    queue_scan(1, 0, records_of(1) / 2, 1'b1, 1'b0);
+    queue_scan(1, 0, 1, 1'b1, 1'b0);
+    wait_vox_drained("first beat of a scan", 400);
+    fabric_cycles(STATUS_DELAY);
+    expect_status("after the first beat of a scan packet", 32'h1 << STATUS_SCAN_VALID, 32'h0);
+    expect_register("SCAN_COUNT after the first beat of a scan packet", ADDRESS_SCAN_COUNT, 32'h0);
+    queue_scan(1, 1, records_of(1) / 2 - 1, 1'b0, 1'b0);
     wait_vox_drained("first half of a scan", 400);
     fabric_cycles(STATUS_DELAY);
     expect_register("SCAN_COUNT while a packet is open", ADDRESS_SCAN_COUNT, 32'h0);
