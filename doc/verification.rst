@@ -92,10 +92,12 @@ Runs
        registers. ERROR for each size other than a word, a misaligned or
        unmapped address, VOXEL_SHIFT below 5, a pose write and a START
        while BUSY, with nothing changed. A START with nothing loaded. A
-       second scan held without SCAN_LOAD, SCAN_LOAD armed while busy, a
-       START under an open scan, a refill offered while busy, START and
-       SCAN_LOAD in one write, a result held by ``res_ready`` and the
-       interrupt disabled.
+       second scan held without SCAN_LOAD, SCAN_LOAD armed while busy.
+       SCAN_VALID and SCAN_COUNT read 0 after the first beat of the next
+       scan packet, before its second beat is offered, and SCAN_COUNT 0
+       again at half the packet. A START under that open scan, a refill
+       offered while busy, START and SCAN_LOAD in one write, a result held
+       by ``res_ready`` and the interrupt disabled.
      - S2
    * - ``test=core_reset_stream``
      - A scan of 1,025 beats and refills of 1,023 and 1,025 beats leave
@@ -225,6 +227,18 @@ engine-reset-mend), 100% and 99.3% of the front end's, and 99.8% and
 20 in control logic), 29 of 30 in the front end (20 of 20) and 28 of 30 in
 the lane (15 of 20). The survivors and their reasons are listed below under
 surviving mutants.
+
+Faults
+~~~~~~
+
+``signoff/ndt_engine.toml`` lists one fault of the project's own, which
+the ``faults`` check plants in a copy of the project and which a named run
+must fail. ``tests/faults/scan_first_beat_clear.patch`` inverts the
+condition that clears SCAN_VALID and SCAN_COUNT on a scan packet's first
+beat in ``ndt_scan_load``, so that the first beat leaves the values of the
+scan before and only the packet's second beat clears them. ``test=host``
+fails on it, since it reads both after the first beat alone (run
+engine-bench-scan-first-beat). CI runs the ``faults`` check with the bench.
 
 What is not covered
 -------------------

@@ -323,3 +323,11 @@ the global router's total, and area is the placed standard-cell area.
      - 0
      - 0
      - 4,037.7 (base top's own cells); 4,010.5 (revision B)
+   * - `engine-bench-scan-first-beat <engine-bench-scan-first-beat.rst>`_
+     - bench only, no build: ``test=host`` reads SCAN_VALID and SCAN_COUNT after a scan packet's first beat alone; passes on the RTL, fails on the inverted first-beat clear (listed as a ``[[fault]]``, ``faults`` passes); coverage and mutants unchanged
+     - not built
+     - not built
+     - not built
+     - not built
+     - not built
+     - not built

@@ -35,7 +35,7 @@ The top's RTL was changed after the sign-off of run release-clean-signoff to men
 make ci
 ```
 
-This runs the lock, bench, coverage and mutant checks of `signoff`, the lane's flow through global placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test, the proof of the front end's operand selects and the two reset crossing checks with their self-tests (`make status-hold`, `make reset-enables`). The steps run in three groups side by side on the `CI_CORES` cores (default 15). The lane's flow and the two checks on its placed database run at the lane's thread count (8), the bench takes the rest (6), and the short steps run in turn on one core. Each step's log is printed whole when the step ends, and the closing lines give each step's verdict and times and the number of steps that passed and failed. A step whose input failed is not run and counts as failed. A fresh clone took 20 minutes (1,196 s) while other flows kept the machine at a load average of 9 to 21; the lane's synthesis and placement set that length (1,095 s), and the bench with coverage and mutants took 627 s. In that run the floorplan step missed the lane's utilization, because the check still held a placed database to the routed target; the check now holds it to the target over the outline's growth, and the next CI run on the landed tree passed in 1,125 s.
+This runs the lock, bench, coverage, fault and mutant checks of `signoff` (the faults are the `[[fault]]` entries of `signoff/ndt_engine.toml`, each a patch in `tests/faults/` that a named bench run must fail on), the lane's flow through global placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test, the proof of the front end's operand selects and the two reset crossing checks with their self-tests (`make status-hold`, `make reset-enables`). The steps run in three groups side by side on the `CI_CORES` cores (default 15). The lane's flow and the two checks on its placed database run at the lane's thread count (8), the bench takes the rest (6), and the short steps run in turn on one core. Each step's log is printed whole when the step ends, and the closing lines give each step's verdict and times and the number of steps that passed and failed. A step whose input failed is not run and counts as failed. A fresh clone took 20 minutes (1,196 s) while other flows kept the machine at a load average of 9 to 21; the lane's synthesis and placement set that length (1,095 s), and the bench with coverage and mutants took 627 s. In that run the floorplan step missed the lane's utilization, because the check still held a placed database to the routed target; the check now holds it to the target over the outline's growth, and the next CI run on the landed tree passed in 1,125 s.
 
 ## Build
 
@@ -81,6 +81,7 @@ Open:
 - Revision B's core_clk port registers pass `clocks` by 0.95 ps at SS (46.1 ps against 47.05 ps, run engine-gate-delay). The farthest is now an ungated register of the result path, `u_result_path/result_finished`, 46.1 ps before the mean: the three stages moved the map buffer's 518 registers about 66 ps later and the clock's mean 11.9 ps with them. The hold round's stage count brings the gated tree's own mean nearest the clock's and does not weigh the other registers; counted from that run's figures, two stages would have left every core_clk port register within about 42 ps of the mean. Choosing the count by the farthest register would need revision B to be built again from the hold round and signed off.
 - The synthesis of the RTL before the reset mends merged the result register's 17 equal sign bits too, and why the `rtl` check passed on that merge in run release-clean-signoff has not been traced. On the present RTL the register holds only the 48-bit word, and `rtl` passes on both tops.
 - The base's merged layout of run engine-revb-hold-round held every shape of one via cell, `VIA_via1_2_25812_18_1_717_36_36`, twice: the top's routing defines a via of that name and geometry, and the layouts' merge wrote both into one cell. The masks are the same, DRC and LVS passed, and `make revision-b` names such a cell. In the layouts of runs engine-reset-rebuild and engine-gate-delay the base's merged layout holds that cell's shapes twice again (719 repeated shapes) and revision B's holds none (`make revision-b`).
+- The bench's `test=host` gained a check after the sign-off runs of run engine-gate-delay: SCAN_VALID and SCAN_COUNT must read 0 after the first beat of a scan packet alone (run engine-bench-scan-first-beat). It passes in the bench, coverage, mutant and fault checks on the RTL, which did not change, and fails on the inverted first-beat clear of `ndt_scan_load`. The gate-level runs (`gatesim`) have not run it, since they need the tops' netlists and this machine's build folder holds none.
 - Limits of the new tests and checks, and the two ready registers with an asynchronous clear off the scan chains, are listed in the verification note (section What is not covered).
 - One `make signoff` that passes every step in one go has not yet run. Release 1.0 is not tagged.
 
