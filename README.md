@@ -35,7 +35,7 @@ The top's RTL was changed after the sign-off of run release-clean-signoff to men
 make ci
 ```
 
-This runs the lock, bench, coverage, fault and mutant checks of `signoff` (the faults are the `[[fault]]` entries of `signoff/ndt_engine.toml`, each a patch in `tests/faults/` that a named bench run must fail on), the lane's flow through global placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test, the proof of the front end's operand selects and the two reset crossing checks with their self-tests (`make status-hold`, `make reset-enables`). The steps run in three groups side by side on the `CI_CORES` cores (default 15). The lane's flow and the two checks on its placed database run at the lane's thread count (8), the bench takes the rest (6), and the short steps run in turn on one core. Each step's log is printed whole when the step ends, and the closing lines give each step's verdict and times and the number of steps that passed and failed. A step whose input failed is not run and counts as failed. A fresh clone took 20 minutes (1,196 s) while other flows kept the machine at a load average of 9 to 21; the lane's synthesis and placement set that length (1,095 s), and the bench with coverage and mutants took 627 s. In that run the floorplan step missed the lane's utilization, because the check still held a placed database to the routed target; the check now holds it to the target over the outline's growth, and the next CI run on the landed tree passed in 1,125 s.
+This runs the lock, bench, coverage, fault and mutant checks of `signoff` (the faults are the `[[fault]]` entries of `signoff/ndt_engine.toml`, each a patch in `tests/faults/` that a named bench run must fail on), the lane's flow through global placement, the early constraint checks on every level, the floorplan check on the placed lane, the reference model's self-test, the proof of the front end's operand selects and the two reset crossing checks with their self-tests (`make status-hold`, `make reset-enables`). The steps run in three groups side by side on the `CI_CORES` cores (default 15). The lane's flow and the two checks on its placed database run at the lane's thread count (8), the bench takes the rest (6), and the short steps run in turn on one core. Each step's log is printed whole when the step ends, and the closing lines give each step's verdict and times and the number of steps that passed and failed. A step whose input failed is not run and counts as failed. A fresh clone took 20 minutes (1,196 s) while other flows kept the machine at a load average of 9 to 21; the lane's synthesis and placement set that length (1,095 s), and the bench with coverage and mutants took 627 s. In that run the floorplan step missed the lane's utilization, because the check still held a placed database to the routed target; the check now holds it to the target over the outline's growth, and the next CI run on the landed tree passed in 1,125 s. With the `faults` check added (run engine-bench-scan-first-beat), a fresh clone with an empty HOME passed all 10 steps in 864 s; the bench step with coverage, faults and mutants took 639 s.
 
 ## Build
 
