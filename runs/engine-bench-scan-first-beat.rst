@@ -53,6 +53,9 @@ with the checks named, on the tree of this change.
        run engine-reset-mend
    * - ``design,faults``
      - PASS, 1 of 1 item, 140 s
+   * - ``.ci/run`` on a fresh clone of commit a6f7a13 with an empty HOME
+     - 10 passed, 0 failed, 864 s; in its bench step bench, coverage,
+       mutants and faults pass (faults 90 s)
 
 The fault's run, excerpt::
 
